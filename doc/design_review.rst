@@ -1,0 +1,132 @@
+=============================
+Harlech-TMS design review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it. A second reading of the plan added cases S1 to S3.
+Each finding is listed in the following table with its failing case, its
+severity, the fix and the test or run that covers it. Bench runs are named by
+their plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A configuration switched at the new frame's start reaches the old
+       frame's last three lines, which leave up to 3·L + D later. Pass-through
+       cleared for frame 1 would blend frame 0's last lines against an
+       unwritten reference ring.
+     - high
+     - The configuration travels with the frame. The input side takes it at
+       start of frame, the output side at the new frame's output line 0
+       (specification 3.5).
+     - ``+test=config``, back-to-back frames with pass-through then filtering,
+       a curve and a gain change, checked pixel for pixel against the model.
+   * - R2
+     - A narrower frame started during the flush overwrites current lines
+       H−3 to H−1 and the vector store before the flush has read them, and
+       its output line 0 collides with flush line H−3.
+     - medium
+     - Line k of the new frame starts no earlier than flush line k. A frame of
+       another width waits until the flush has ended (specification 3.4).
+     - ``+test=widths``, 64, 4,096 and 64 pixels wide back to back.
+   * - R3
+     - With a registered ``m_axis_luma_tready`` the output register loads the
+       next pixel in the cycle the downstream drops tready, so a pixel is lost
+       or the rate halves.
+     - medium
+     - Two-entry output skid buffer selected directly by
+       ``m_axis_luma_tready``. A registered copy feeds the advance.
+     - ``+test=backpressure +seed=1`` with single-cycle drops; placed timing of
+       the tready path at SS.
+   * - R4
+     - The synchronous reset never reaches flops behind closed clock gates, so
+       stale pixels leave after reset.
+     - medium
+     - Every clock gate is forced open while the distributed reset is active.
+     - ``+test=reset_bp``; gate-level runs of sign-off from random starts.
+   * - R5
+     - Ports go on accepting for three cycles after ``rst_n`` is first sampled
+       low, because the handshake flops take the last distribution stage.
+     - low
+     - Handshake flops take the first stage; the exact cycles are stated
+       (interface 5).
+     - ``+test=reset +seed=2``, cycle-by-cycle checks and a transfer at the
+       first possible edge after reset.
+   * - R6
+     - The weight recursion without fraction bits stops short of w (241 for
+       256 at k = 4).
+     - medium
+     - The state carries fraction bits and is rounded only at the blend input
+       (specification 2.4; eight bits, see S3).
+     - ``+test=borders`` constant-weight runs at k = 4 and k = 7; model
+       self-tests.
+   * - R7
+     - Near D = 48 a current-ring macro serves a gradient read, a write and a
+       search read in the same three cycles at the start of a search line.
+     - low
+     - Fixed phases from one modulo-3 counter (specification 4.2).
+     - ``+test=gap`` at the final D with the minimum gap; assertions in the
+       rings that no macro gets two requests in one cycle.
+   * - R8
+     - In R0 a RAM clock pin lies 167 µm from the nearest row, so its slew
+       cannot meet 60 ps, and a late RAM clock needs heavy hold padding.
+     - high
+     - Wall in R180 and MX with clock, address and control pins at the
+       channel mouth; RAM clocks balanced with the register sinks.
+     - Floorplan check of macro orientation; clock slew and hold at every RAM
+       pin in the first routed run.
+   * - R9
+     - The 16-cycle gap counted against the block gives 0.996 pixels a cycle
+       for back-to-back 4,096-pixel lines.
+     - medium
+     - The gap is an interface requirement, and the figure counts cycles in
+       which a compliant source offered a pixel.
+     - ``+test=workload`` prints the figure; ``+test=gap`` offers lines closer
+       together and checks that tready enforces the gap.
+   * - R10
+     - The search budget was smaller than its own 39 lanes plus the window.
+     - low
+     - Search budgeted as lanes plus window, with totals at ``SEARCH_X`` 4
+       and 8.
+     - Cell count by unit at the first synthesis, in the run records.
+   * - R11
+     - The 4 µm strip between the wall and the notch holds short rows that
+       get no taps.
+     - low
+     - The strip has no rows.
+     - Tap check of the early sign-off run; floorplan check of keep-outs.
+   * - S1
+     - A word period that restarts with each line lets two lines that start
+       at different offsets modulo 3 meet on one macro (L = 4,112 is 2 modulo
+       3; a new frame's line 0 two cycles after flush line H−3).
+     - high
+     - All access phases come from one modulo-3 counter of advanced cycles
+       that no line or frame restarts; the word buffers absorb the offset,
+       which is counted in D.
+     - Ring assertions in every bench run; ``+test=widths`` and
+       ``+test=workload`` with frames that overlap the flush.
+   * - S2
+     - After a reset in mid-frame the reference stream stays misaligned, or
+       stalls live luma while stale beats are dropped.
+     - medium
+     - Both inputs drop beats until their start of frame after reset. The
+       reference start of frame is held until the first filtered frame
+       starts (interface 4).
+     - ``+test=misframe`` and ``+test=reset +seed=2``.
+   * - S3
+     - Seven fraction bits leave the smoothed weight one step low at k = 7
+       (w = 128 settles at 127.008 steps and rounds to 127).
+     - medium
+     - The state carries eight fraction bits.
+     - Model self-test of settling from both sides at k = 7;
+       ``+test=borders``.

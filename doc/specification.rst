@@ -1,0 +1,372 @@
+=====================================
+Harlech-TMS temporal moiré suppressor
+=====================================
+
+1. Design
+=========
+
+The temporal moiré suppressor (TMS) filters the luma of a camera image pipe
+against the previous filtered frame. For every block of 8 x 4 pixels it finds
+the best-matching block of the reference frame by a full search of the sum of
+absolute differences (SAD). It then fetches each motion-compensated pixel with
+its 3 x 3 neighborhood, estimates the risk of aliasing from the temporal
+difference, both gradients and the block cost, and blends current and
+compensated luma with a per-pixel weight. The result leaves on the output
+stream and is written back to memory by the system as the next reference.
+
+The block is one flat hardened level ``tms`` with top module ``tms``. It runs
+on one clock at 850 MHz, takes one 10-bit pixel per cycle and handles lines of
+up to 4,096 pixels. It is built on the ASAP7 kit with the SLVT cells removed,
+so only RVT and LVT cells are used. The chip instantiates the block twice, once
+per image pipe, and nothing in the block depends on its placement.
+
+The horizontal search range is the parameter ``SEARCH_X``. It is 6 in the
+built design and may be set from 4 to 8. The search has
+(2 · ``SEARCH_X`` + 1) · 3 candidates, which is 39 at 6.
+
+2. Function
+===========
+
+2.1 Frames
+----------
+
+A frame is W pixels wide and H lines high, with W a multiple of 8 from 64 to
+4,096 and H a multiple of 4 from 8 to 4,092. Both are set by configuration
+registers (see the interface specification, section 3). In the formulas below
+``cur(x, y)`` is the current frame and ``ref(x, y)`` the reference frame.
+Accesses outside the frame replicate the edge pixels::
+
+    curE(x, y) = cur(clamp(x, 0, W-1), clamp(y, 0, H-1))
+    refE(x, y) = ref(clamp(x, 0, W-1), clamp(y, 0, H-1))
+
+All divisions are written as shifts. ``>>>`` is an arithmetic shift of a
+signed value, which rounds towards minus infinity.
+
+2.2 Search
+----------
+
+Block (bx, b) covers columns 8·bx to 8·bx + 7 and lines 4·b to 4·b + 3. Each
+candidate (dx, dy) has dx from −``SEARCH_X`` to ``SEARCH_X`` and dy from −1
+to 1. Its cost is the 15-bit sum over the 32 pixels of the block::
+
+    SAD(dx, dy) = sum |cur(x, y) - refE(x + dx, y + dy)|
+
+The rank of a candidate is its position, counted from 0, in the list of all
+candidates sorted by |dx| + |dy|, then by dy and then by dx, each ascending.
+The candidate (0, 0) has rank 0. The winner is the candidate with the smallest
+pair (SAD, rank) in lexicographic order. The winner gives the block vector
+(dx, dy) and the block cost, which is its SAD.
+
+2.3 Compensation and gradients
+------------------------------
+
+Output pixel (x, o) uses the vector (dx, dy) and the cost of block
+(x >> 3, o >> 2). The compensated pixel and the two 3 x 3 neighborhoods are::
+
+    comp    = refE(x + dx, o + dy)
+    C[j][i] = refE(x + dx + i, o + dy + j)      i, j in -1, 0, 1
+    P[j][i] = curE(x + i, o + j)
+
+The Sobel magnitude of a neighborhood M is::
+
+    gx  = (M[-1][1] + 2·M[0][1] + M[1][1]) - (M[-1][-1] + 2·M[0][-1] + M[1][-1])
+    gy  = (M[1][-1] + 2·M[1][0] + M[1][1]) - (M[-1][-1] + 2·M[-1][0] + M[-1][1])
+    mag = min(1023, |gx| + |gy|)
+
+The current gradient is ``gc = mag(P)`` and the compensated gradient is
+``gm = mag(C)``.
+
+2.4 Alias estimator
+-------------------
+
+The curve argument combines the absolute temporal difference, the block cost
+per pixel and both gradients with three programmable shifts::
+
+    td  = |cur - comp|
+    bc  = cost >> 5
+    arg = min(1023, (td >> SHIFT_T) + (bc >> SHIFT_C) + ((gc + gm) >> SHIFT_G))
+
+The curve has eight segments of 128 argument steps between nine programmable
+nodes, each from 0 to 256::
+
+    seg = arg >> 7
+    w   = NODE[seg] + (((NODE[seg+1] - NODE[seg]) · (arg & 127)) >>> 7)
+
+The weight is smoothed along the output line by a first-order recursion with
+gain 2^−k, where k = ``GAIN`` is from 0 to 7. The state s carries eight
+fraction bits below the weight step of 1/256, so it is a 17-bit value from 0 to
+65,536. With ``Wx = w(x) << 8``::
+
+    x = 0:   s = W0
+    x > 0:   s = s + ((Wx - s) >>> k)
+    b = (s + 128) >> 8
+
+The recursion restarts at the first pixel of every line. Eight fraction bits
+are the fewest with which s settles within half a step of w at k = 7 from
+below, so b equals w once the weight has been constant long enough. From above,
+s reaches w exactly.
+
+2.5 Blend
+---------
+
+The output pixel is the compensated pixel plus the weighted difference,
+rounded half up and clamped::
+
+    d   = cur - comp
+    out = clamp(comp + ((b · d + 128) >>> 8), 0, 1023)
+
+A weight of 256 gives the current pixel and a weight of 0 the compensated one.
+
+2.6 Pass-through frames
+-----------------------
+
+A frame configured as pass-through reads no reference frame and gives
+``out = cur``. The first frame after reset is pass-through unless a
+configuration packet clears the bit before it, because the reference ring then
+holds no valid lines.
+
+3. Line schedule and latency
+============================
+
+3.1 Lines in flight
+-------------------
+
+While input line y arrives, output line y − 3 leaves, column for column in the
+same cycles. The search for block row b runs while line 4·b + 3 arrives,
+because it needs all four lines of the block. Its vectors serve output line
+4·b at once and are stored for output lines 4·b + 1 to 4·b + 3, which leave
+during input lines 4·b + 4 to 4·b + 6.
+
+Output pixel (x, y) therefore leaves exactly 3·L + D cycles after input pixel
+(x, y) was transferred, where L is the line period and D is a constant. D is
+set by the first pixel of a block, whose vector is ready only after the last
+column of the block has been searched. D is measured by the testbench and
+recorded in the run records. It must not exceed 48 cycles.
+
+3.2 Advance
+-----------
+
+The pipeline moves as a whole on a registered advance signal, which enables
+the clock gates. Advance is low in a cycle only when a line is in progress and
+its next pixel is not yet in the input buffer, or when the output buffer could
+not take every pixel still in the pipeline. Between lines the pipeline keeps
+moving, so the work of a line finishes in the gap that follows it. Every count
+of cycles in this specification counts advanced cycles.
+
+A gap inside a line, a late reference line or output back-pressure therefore
+adds to the latency of the following pixels, cycle for cycle. The latency is
+constant for a stream whose line period stays the same and that is not
+stalled.
+
+3.3 Line gap and admission
+--------------------------
+
+A line starts no earlier than 16 cycles after the last pixel of the previous
+line. A 4K60 line leaves about 2,450 idle cycles at 850 MHz. A line of a
+filtered frame at y ≥ 3 starts only when reference lines 0 to min(y + 1, H − 1)
+of its reference frame are complete. When a line may not start, the block
+holds it in its input buffer, and ``s_axis_luma_tready`` falls once that buffer
+is full.
+
+3.4 End of frame
+----------------
+
+The last three output lines of a frame are flushed on a timer. With L the
+number of cycles from the start of line H − 2 to the start of line H − 1, the
+flush lines start L, 2·L and 3·L cycles after the start of line H − 1 and give
+output lines H − 3 to H − 1 with the timing that input lines H to H + 2 would
+have given. Latency therefore stays constant to the last pixel.
+
+A following frame of the same width overlaps the flush as the lines inside a
+frame do. Its line k, for k from 0 to 2, starts no earlier than flush line k,
+and its line 3 no earlier than 4·L after the start of the old line H − 1. The
+current ring, the vector store and the output then never hold more than they
+do inside a frame. A following frame of another width waits until 4·L after
+the start of the old line H − 1, when the flush has ended.
+
+3.5 Configuration in flight
+---------------------------
+
+Configuration packets write shadow registers. The shadow set is copied to the
+input side when the first pixel of a frame is taken, and that copy travels
+with the frame. The output side (compensation, alias estimator, blend,
+pass-through select and output framing) takes it when output line 0 of the
+frame begins. The last three lines of the old frame, which leave during the
+first lines of the new one, keep the old values.
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+The block holds fourteen single-port macros, listed in the following table.
+
+==============  ====================  =====  ==========================================
+Group           Macro                 Count  Contents
+==============  ====================  =====  ==========================================
+Current ring    ``fakeram7_2048x39``  4      Lines y − 1 to y − 4, three pixels a word
+Reference ring  ``fakeram7_2048x39``  8      Seven complete reference lines and one being filled
+Vector store    ``fakeram7_256x32``   2      Vector and cost of each block of one block row
+==============  ====================  =====  ==========================================
+
+A line word holds pixels 3·k to 3·k + 2 in bits 9:0, 19:10 and 29:20. Bits
+38:30 are written as zero and not read. A line of 4,096 pixels uses 1,366
+words. A vector word holds dx in bits 3:0, dy in bits 5:4 and the cost in bits
+20:6. Block bx lies in macro bx >> 8 at address bx & 255.
+
+4.2 Access phases
+-----------------
+
+Every access pattern keeps each macro within one access a cycle. A modulo-3
+counter of advanced cycles, which only reset clears, gives each stream a fixed
+phase, as the following table shows. Because no line or frame restarts the
+counter, two streams that start at different column offsets never meet on one
+macro.
+
+==================  ==========================  =====================================
+Ring                Stream                      Phase
+==================  ==========================  =====================================
+Current             Write of the incoming line  0
+Current             Search read                 1
+Current             Gradient read (3 x 3)       2
+Reference           Search read                 1
+Reference           Compensation read           2
+Reference           Write of the arriving line  Any cycle, to the slot being filled only
+==================  ==========================  =====================================
+
+Each read stream buffers its words, fetches ahead of use and is filled before
+its line starts. The phase offset of zero to two cycles is absorbed by those
+buffers and is counted in D.
+
+4.3 Current ring
+----------------
+
+Line y of a frame is stored in macro y mod 4, which continues across frames
+because H is a multiple of 4. The incoming line overwrites line y − 4 after the
+gradient stream of output line y − 3 has read each word of it, through a
+write-behind delay of at most 48 pixels. The search of line y reads lines
+y − 1 to y − 3 from the ring and takes line y from the input.
+
+4.4 Reference ring
+------------------
+
+The reference ring has eight slots written in order. While input line y
+arrives, it holds reference lines y − 5 to y + 1 and fills line y + 2, so the
+reference stream runs one to two lines ahead of the luma. The search reads
+reference lines y − 4 to y + 1 on the last line of each block row, and the
+compensation reads lines y − 5 to y − 1 on every line. After output line o,
+for o ≥ 2, reference line o − 2 is released. After output line H − 1, lines
+H − 2 and H − 1 are released too. A line is written only into a released slot.
+
+4.5 Vector store
+----------------
+
+Vectors are written on the search line of each block row and read once per
+block on the three lines that follow. The next search line writes the next
+row only after the last of those reads, so one word per block is enough.
+
+5. Clocks, reset and test
+=========================
+
+5.1 Modes
+---------
+
+The block has one clock port and no asynchronous crossing. Its two modes are
+listed in the following table.
+
+=========  =============  ======  ==========  ===========
+Mode       SDC clock      Source  Period      ``scan_en``
+=========  =============  ======  ==========  ===========
+``func``   ``core_clk``   clk     1.176 ns    0
+``shift``  ``shift_clk``  clk     10.0 ns     1
+=========  =============  ======  ==========  ===========
+
+5.2 Reset
+---------
+
+The reset is synchronous and active low. It is registered at the port and
+distributed through two stages of replicated flops. The handshake registers of
+every port take the first stage, one cycle ahead of the logic behind them, so
+no port accepts a transfer while that logic is in reset. Every clock gate is
+forced open while the second stage is asserted, because a synchronous reset
+acts only on a clock edge. The minimum reset length is 16 cycles, which covers
+the distribution, the clock-gate latches and the pipeline. RAM contents are
+not reset. The exact cycles at the ports are given in the interface
+specification, section 5.
+
+5.3 Clock gates and scan
+------------------------
+
+Clock gates are ``ICGx1`` cells behind the wrapper ``tms_clock_gate``, with
+their test enable on ``scan_en``. They gate the pipeline on the advance signal
+and the search lanes on every line but the search line.
+
+Scan is full. Every flop becomes a scan flop of the ``SDFH`` family, which has
+only an inverted output, so the chains invert. The flops are stitched into 16
+chains from ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop and
+ordered by placement.
+
+6. Floorplan
+============
+
+The outline is an L-shape in a bounding box of aspect ratio 1.6:1. The
+north-east third of its width and height is notched out for the ISP statistics
+block, and no row, cell, wire, via, supply strap, pin or fill lies in the
+notch. The outline is sized from the measured cell and macro area at 48%
+utilization of the L-shaped core. The first estimate is a bounding box of
+426 x 266 µm with a notch of 142 x 89 µm.
+
+The twelve line RAMs, each 20.33 x 166.6 µm with every pin on one long edge,
+stand upright in one row along the north edge of the west two thirds. They form
+six face-to-face pairs, oriented R180 and MX, with a pin channel of about 6 µm
+inside each pair and the pairs abutting back to back. These orientations put
+the clock, address and control pins within about 27 µm of the channel mouth at
+the south and the read data at the far end. The four current-ring RAMs are at
+the west end and the eight reference-ring RAMs east of them. The channels and
+the strip between the wall and the notch hold no rows.
+
+The logic occupies the connected L-shaped region below the wall. Luma enters
+the band at the west, the search sits in the band under the reference RAMs,
+and compensation, alias estimation, blend and the vector RAMs sit in the east
+region next to the output pins. The pins are placed as the following table
+gives.
+
+===================================  ==============================
+Ports                                Edge
+===================================  ==============================
+``s_axis_luma_*``                    West
+``s_axis_ref_*``                     South, under the reference RAMs
+``m_axis_luma_*``                    East, below the notch
+``clk``, ``rst_n``, ``scan_en``      South, middle
+``scan_in``                          South, west part
+``scan_out``                         South, east part
+===================================  ==============================
+
+The power grid has M1 and M2 rails, M5 and M6 straps over logic and macros,
+and M8 and M9 straps, with the supply pins of the block on M9. Signals are
+routed on M1 to M7 only. The clock enters at the middle of the south edge.
+
+7. Timing budgets
+=================
+
+Setup is closed at the SS corner (0.63 V, 100 °C) with 5% on-chip variation on
+cells and nets and 10% on the RAMs, which have only a typical view. Hold is
+closed at SS and FF. The budgets are given in the following table.
+
+==========================================  ===================  ================================
+Path                                        Budget               Left in the block at 1,176 ps
+==========================================  ===================  ================================
+Register to register                        35 ps uncertainty    1,141 ps
+Luma inputs and ``m_axis_luma_tready``      470 ps input delay   671 ps
+Reference inputs                            640 ps input delay   501 ps
+Every output                                530 ps output delay  611 ps
+Scan shift ports                            3.0 ns at 10 ns      6.965 ns
+==========================================  ===================  ================================
+
+Every input reaches a register through at most the select of its skid buffer,
+and every output leaves a register with no logic behind it. The winner select
+and the vector fanout into the 3 x 3 select are pipelined inside the latency
+budget. The weight recursion stays one cycle and is built as a short subtract,
+shift and add. The block is one flat level, so no timing across a hierarchy
+has to be added to its own.

@@ -1,0 +1,34 @@
+# ============================================================================
+# tms.toml : sign-off configuration of the tms block
+# ============================================================================
+include = "signoff/tms.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/tms_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tms_shift.sdc"]
+
+# Scan added by the flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# Kit macros
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x32"
