@@ -59,10 +59,12 @@ the specification gives the rules by which a line may start.
 A configuration packet is a sequence of beats with ``tuser[1]`` high, ended by
 a beat with ``tlast`` high. The first beat holds a register address, and each
 following beat holds the data for the next register, starting at that address.
-A packet of one beat writes nothing. Writes to addresses above 0xC have no
-effect. Packets are consumed in stream order with the pixels and are never
-forwarded. A packet applies at the first start of frame that follows its last
-beat in the stream.
+A packet of one beat writes nothing. The address does not wrap, and writes to
+addresses above 0xC have no effect. Pixels may arrive between the beats of a
+packet and leave it open. ``tuser[0]`` is ignored on a configuration beat.
+Packets are consumed in stream order with the pixels and are never forwarded.
+Each data beat writes its shadow register when it is taken, so a packet applies
+at the first start of frame that follows it in the stream.
 
 3. Configuration registers
 ==========================
@@ -80,7 +82,7 @@ Address  Register    Bits    Reset    Function
 0x3      SHIFTS      2:0     0        SHIFT_T, shift of the temporal difference
 0x3      SHIFTS      5:3     0        SHIFT_C, shift of the block cost per pixel
 0x3      SHIFTS      8:6     0        SHIFT_G, shift of the gradient sum
-0x4-0xC  NODE0-8     8:0     32·i     Curve nodes, values above 256 stored as 256
+0x4-0xC  NODE0-8     8:0     32·i     Curve nodes, a written value above 256 is stored as 256
 =======  ==========  ======  =======  ===================================================
 
 Unlisted bits read as zero and are ignored when written.

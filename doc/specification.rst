@@ -212,8 +212,9 @@ Vector store    ``fakeram7_256x32``   2      Vector and cost of each block of on
 
 A line word holds pixels 3·k to 3·k + 2 in bits 9:0, 19:10 and 29:20. Bits
 38:30 are written as zero and not read. A line of 4,096 pixels uses 1,366
-words. A vector word holds dx in bits 3:0, dy in bits 5:4 and the cost in bits
-20:6. Block bx lies in macro bx >> 8 at address bx & 255.
+words. A vector word holds dx in bits 4:0 and dy in bits 6:5, both in two's
+complement, and the cost in bits 21:7. Block bx lies in macro bx >> 8 at
+address bx & 255.
 
 4.2 Access phases
 -----------------
