@@ -9,6 +9,7 @@
     "rtl/tms_config.sv",
     "rtl/tms_sequencer.sv",
     "rtl/tms_ref_in.sv",
+    "rtl/tms_read_stream.sv",
     "rtl/tms_cur_ring.sv",
     "rtl/tms_ref_ring.sv",
     "rtl/tms_search.sv",
@@ -22,13 +23,27 @@
     "rtl/tms.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tms_tb",
-    "files": ["tb/tms_tb.sv"],
+    "files": [
+      "tb/tms_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -45,9 +60,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/tms_model.py",
-  "macros": ["fakeram7_2048x39", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/tms_func.sdc", "constraints/tms_shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tms_func.sdc",
+      "constraints/tms_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,240 @@
+// ============================================================================
+// tms_ref_ring.sv : reference line ring of eight line RAMs
+// ============================================================================
+
+module tms_ref_ring (
+  input  logic        clock,
+  input  logic        clock_pipe,
+  input  logic        reset,
+  input  logic        advance,
+  input  logic [1:0]  phase,
+
+  input  logic        write_valid,
+  input  logic [2:0]  write_slot,
+  input  logic [10:0] write_address,
+  input  logic [29:0] write_data,
+
+  input  logic        search_restart,
+  input  logic        search_dummy,
+  input  logic [2:0]  search_base,
+  input  logic [11:0] search_line,
+  input  logic [11:0] search_last_line,
+  input  logic [11:0] search_last_pixel,
+  input  logic        search_pop,
+  output logic        search_ready,
+  output logic        search_primed,
+  output logic [59:0] search_column,
+
+  input  logic        compensate_restart,
+  input  logic        compensate_dummy,
+  input  logic [2:0]  compensate_base,
+  input  logic [11:0] compensate_line,
+  input  logic [11:0] compensate_last_line,
+  input  logic [11:0] compensate_last_pixel,
+  input  logic        compensate_pop,
+  output logic        compensate_ready,
+  output logic        compensate_primed,
+  output logic [49:0] compensate_column
+);
+
+  logic [29:0] macro_data [8];
+
+  // Row placement
+  // Consecutive lines sit in consecutive slots, so the rows of a stream are
+  // the macro outputs rotated by the slot of the first row. Rows beyond the
+  // frame repeat its edge line and read no macro of their own.
+  logic [2:0] search_first;
+  logic [2:0] search_top;
+  logic [2:0] search_bottom;
+  logic       search_reads;
+  logic [2:0] compensate_first;
+  logic [2:0] compensate_top;
+  logic [2:0] compensate_bottom;
+  logic       compensate_reads;
+
+  logic signed [13:0] search_row0;
+  logic signed [13:0] search_row5;
+  logic signed [13:0] compensate_row0;
+  logic signed [13:0] compensate_row4;
+  logic signed [13:0] search_limit;
+  logic signed [13:0] compensate_limit;
+
+  assign search_row0 = $signed({2'b00, search_line}) - 14'sd4;
+  assign search_row5 = $signed({2'b00, search_line}) + 14'sd1;
+  assign search_limit = $signed({2'b00, search_last_line});
+  assign compensate_row0 = $signed({2'b00, compensate_line}) - 14'sd2;
+  assign compensate_row4 = $signed({2'b00, compensate_line}) + 14'sd2;
+  assign compensate_limit = $signed({2'b00, compensate_last_line});
+
+  always_ff @(posedge clock) begin
+    if (advance & search_restart) begin
+      search_first <= search_base + search_row0[2:0];
+      search_top <= (search_row0 < 0) ? 3'(-search_row0) : 3'd0;
+      search_bottom <= (search_row5 > search_limit) ? 3'd5 - 3'(search_row5 - search_limit) : 3'd5;
+      search_reads <= ~search_dummy;
+    end
+    if (advance & compensate_restart) begin
+      compensate_first <= compensate_base + compensate_row0[2:0];
+      compensate_top <= (compensate_row0 < 0) ? 3'(-compensate_row0) : 3'd0;
+      compensate_bottom <= (compensate_row4 > compensate_limit) ? 3'd4 - 3'(compensate_row4 - compensate_limit) : 3'd4;
+      compensate_reads <= ~compensate_dummy;
+    end
+  end
+
+  // Rotate the macro outputs so that output r holds slot first + r
+  function automatic logic [239:0] rotate(input logic [239:0] words, input logic [2:0] amount);
+    logic [479:0] doubled;
+    doubled = {words, words};
+    return doubled[amount*30 +: 240];
+  endfunction
+
+  logic [239:0] all_data;
+  logic [239:0] search_rotated;
+  logic [239:0] compensate_rotated;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      all_data[i*30 +: 30] = macro_data[i];
+    end
+  end
+
+  assign search_rotated = rotate(all_data, search_first);
+  assign compensate_rotated = rotate(all_data, compensate_first);
+
+  // Search stream
+  logic         search_request;
+  logic [10:0]  search_address;
+  logic [179:0] search_words;
+  logic [59:0]  search_pixels;
+  logic         search_finished;
+
+  always_comb begin
+    for (int row = 0; row < 6; row++) begin
+      if (3'(row) < search_top) begin
+        search_words[row*30 +: 30] = search_rotated[search_top*30 +: 30];
+      end else if (3'(row) > search_bottom) begin
+        search_words[row*30 +: 30] = search_rotated[search_bottom*30 +: 30];
+      end else begin
+        search_words[row*30 +: 30] = search_rotated[row*30 +: 30];
+      end
+    end
+  end
+
+  tms_read_stream #(.ROWS(6)) u_search_stream (
+    .clock        (clock),
+    .reset        (reset),
+    .advance      (advance),
+    .restart      (search_restart),
+    .last_pixel   (search_last_pixel),
+    .phase_hit    (phase == 2'd1),
+    .read_request (search_request),
+    .read_address (search_address),
+    .word_data    (search_words),
+    .pop          (search_pop),
+    .ready        (search_ready),
+    .primed       (search_primed),
+    .finished     (search_finished),
+    .pixel        (search_pixels)
+  );
+
+  // Compensation stream
+  logic         compensate_request;
+  logic [10:0]  compensate_address;
+  logic [149:0] compensate_words;
+  logic [49:0]  compensate_pixels;
+  logic         compensate_finished;
+
+  always_comb begin
+    for (int row = 0; row < 5; row++) begin
+      if (3'(row) < compensate_top) begin
+        compensate_words[row*30 +: 30] = compensate_rotated[compensate_top*30 +: 30];
+      end else if (3'(row) > compensate_bottom) begin
+        compensate_words[row*30 +: 30] = compensate_rotated[compensate_bottom*30 +: 30];
+      end else begin
+        compensate_words[row*30 +: 30] = compensate_rotated[row*30 +: 30];
+      end
+    end
+  end
+
+  tms_read_stream #(.ROWS(5)) u_compensate_stream (
+    .clock        (clock),
+    .reset        (reset),
+    .advance      (advance),
+    .restart      (compensate_restart),
+    .last_pixel   (compensate_last_pixel),
+    .phase_hit    (phase == 2'd2),
+    .read_request (compensate_request),
+    .read_address (compensate_address),
+    .word_data    (compensate_words),
+    .pop          (compensate_pop),
+    .ready        (compensate_ready),
+    .primed       (compensate_primed),
+    .finished     (compensate_finished),
+    .pixel        (compensate_pixels)
+  );
+
+  // Column registers
+  always_ff @(posedge clock_pipe) begin
+    search_column <= search_pixels;
+    compensate_column <= compensate_pixels;
+  end
+
+  // Line RAMs
+  // A line is written only into a free slot, which no read stream uses, so
+  // the writes need no phase and run on every clock.
+  logic [7:0] write_hit;
+  logic [7:0] search_hit;
+  logic [7:0] compensate_hit;
+  logic [7:0] search_uses;
+  logic [7:0] compensate_uses;
+
+  for (genvar i = 0; i < 8; i++) begin : g_line
+    logic        enable;
+    logic [10:0] ram_address;
+    logic [2:0]  search_offset;
+    logic [2:0]  compensate_offset;
+
+    assign search_offset = 3'(i) - search_first;
+    assign compensate_offset = 3'(i) - compensate_first;
+
+    assign write_hit[i] = write_valid & (write_slot == 3'(i));
+    assign search_uses[i] = (search_offset >= search_top) & (search_offset <= search_bottom);
+    assign compensate_uses[i] = (compensate_offset >= compensate_top) & (compensate_offset <= compensate_bottom);
+    assign search_hit[i] = search_request & search_reads & search_uses[i];
+    assign compensate_hit[i] = compensate_request & compensate_reads & compensate_uses[i];
+    assign enable = write_hit[i] | search_hit[i] | compensate_hit[i];
+
+    always_comb begin
+      if (write_hit[i]) begin
+        ram_address = write_address;
+      end else if (search_hit[i]) begin
+        ram_address = search_address;
+      end else begin
+        ram_address = compensate_address;
+      end
+    end
+
+    tms_ram_line u_ram (
+      .clock      (clock),
+      .enable     (enable),
+      .write      (write_hit[i]),
+      .address    (ram_address),
+      .write_data (write_data),
+      .read_data  (macro_data[i])
+    );
+  end
+
+  // Checks
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      for (int i = 0; i < 8; i++) begin
+        // one request per macro and cycle
+        assert ({1'b0, write_hit[i]} + {1'b0, search_hit[i]} + {1'b0, compensate_hit[i]} <= 2'd1);
+        // the slot being filled is never one that a stream still reads
+        assert (!(write_hit[i] && search_reads && !search_finished && search_uses[i]));
+        assert (!(write_hit[i] && compensate_reads && !compensate_finished && compensate_uses[i]));
+      end
+    end
+  end
+
+endmodule
