@@ -36,6 +36,7 @@ module tms_read_stream #(
   logic        issued_all;
   logic        landing_1;
   logic        landing_2;
+  logic        landing_3;
 
   // Pop and word release
   logic pop_now;
@@ -55,19 +56,21 @@ module tms_read_stream #(
   assign read_request = advance & phase_hit & ~restart & ~issued_all & (owned_after_pop != 2'd3);
   assign read_address = issue_word;
 
-  // Landing two cycles after the read
+  // Landing three cycles after the read: input register, macro, capture
   always_ff @(posedge clock) begin
     if (reset | (advance & restart)) begin
       landing_1 <= 1'b0;
       landing_2 <= 1'b0;
+      landing_3 <= 1'b0;
     end else begin
       landing_1 <= read_request;
       landing_2 <= landing_1;
+      landing_3 <= landing_2;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (landing_2) begin
+    if (landing_3) begin
       buffer[land_slot] <= word_data;
     end
   end
@@ -97,7 +100,7 @@ module tms_read_stream #(
         issued_all <= {1'b0, issue_pixel} + 13'd3 > {1'b0, line_last_pixel};
       end
 
-      if (landing_2) begin
+      if (landing_3) begin
         land_slot <= next_slot_land;
       end
 
@@ -111,7 +114,7 @@ module tms_read_stream #(
       end
 
       words_owned <= words_owned + {1'b0, read_request} - {1'b0, word_done};
-      words_landed <= words_landed + {1'b0, landing_2} - {1'b0, word_done};
+      words_landed <= words_landed + {1'b0, landing_3} - {1'b0, word_done};
     end
   end
 

@@ -40,9 +40,9 @@ module tms_ref_ring (
   logic [29:0] macro_data [8];
 
   // Row placement
-  // Consecutive lines sit in consecutive slots, so the rows of a stream are
-  // the macro outputs rotated by the slot of the first row. Rows beyond the
-  // frame repeat its edge line and read no macro of their own.
+  // Consecutive lines sit in consecutive slots, so row r of a stream reads
+  // the slot of its first row plus r. Rows beyond the frame repeat its edge
+  // line and read no macro of their own.
   logic [2:0] search_first;
   logic [2:0] search_top;
   logic [2:0] search_bottom;
@@ -81,26 +81,6 @@ module tms_ref_ring (
     end
   end
 
-  // Rotate the macro outputs so that output r holds slot first + r
-  function automatic logic [239:0] rotate(input logic [239:0] words, input logic [2:0] amount);
-    logic [479:0] doubled;
-    doubled = {words, words};
-    return doubled[amount*30 +: 240];
-  endfunction
-
-  logic [239:0] all_data;
-  logic [239:0] search_rotated;
-  logic [239:0] compensate_rotated;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      all_data[i*30 +: 30] = macro_data[i];
-    end
-  end
-
-  assign search_rotated = rotate(all_data, search_first);
-  assign compensate_rotated = rotate(all_data, compensate_first);
-
   // Search stream
   logic         search_request;
   logic [10:0]  search_address;
@@ -110,13 +90,17 @@ module tms_ref_ring (
 
   always_comb begin
     for (int row = 0; row < 6; row++) begin
+      logic [2:0] row_index;
+      logic [2:0] row_slot;
       if (3'(row) < search_top) begin
-        search_words[row*30 +: 30] = search_rotated[search_top*30 +: 30];
+        row_index = search_top;
       end else if (3'(row) > search_bottom) begin
-        search_words[row*30 +: 30] = search_rotated[search_bottom*30 +: 30];
+        row_index = search_bottom;
       end else begin
-        search_words[row*30 +: 30] = search_rotated[row*30 +: 30];
+        row_index = 3'(row);
       end
+      row_slot = search_first + row_index;
+      search_words[row*30 +: 30] = macro_data[row_slot];
     end
   end
 
@@ -146,13 +130,17 @@ module tms_ref_ring (
 
   always_comb begin
     for (int row = 0; row < 5; row++) begin
+      logic [2:0] row_index;
+      logic [2:0] row_slot;
       if (3'(row) < compensate_top) begin
-        compensate_words[row*30 +: 30] = compensate_rotated[compensate_top*30 +: 30];
+        row_index = compensate_top;
       end else if (3'(row) > compensate_bottom) begin
-        compensate_words[row*30 +: 30] = compensate_rotated[compensate_bottom*30 +: 30];
+        row_index = compensate_bottom;
       end else begin
-        compensate_words[row*30 +: 30] = compensate_rotated[row*30 +: 30];
+        row_index = 3'(row);
       end
+      row_slot = compensate_first + row_index;
+      compensate_words[row*30 +: 30] = macro_data[row_slot];
     end
   end
 
