@@ -83,13 +83,11 @@ module tms_cur_ring #(
   assign word_complete = advance & late_valid & ((offset == 2'd2) | late_last);
 
   always_comb begin
-    complete_word = {10'd0, assemble_word};
-    complete_word[offset*10 +: 10] = late_pixel;
-    if (offset == 2'd0) begin
-      complete_word[29:10] = 20'd0;
-    end else if (offset == 2'd1) begin
-      complete_word[29:20] = 10'd0;
-    end
+    case (offset)
+      2'd0:    complete_word = {20'd0, late_pixel};
+      2'd1:    complete_word = {10'd0, late_pixel, assemble_word[9:0]};
+      default: complete_word = {late_pixel, assemble_word};
+    endcase
   end
 
   always_ff @(posedge clock) begin
