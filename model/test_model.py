@@ -51,6 +51,17 @@ def test_tie_on_distance_goes_to_lower_dy_then_lower_dx():
     assert (dx[:, 1:] == -1).all() and (dx[:, 0] == 1).all() and (dy == 0).all()
 
 
+def test_period_four_columns_tie_nine_ways():
+    ys, xs = np.mgrid[0:8, 0:64]
+    ref = np.array([170, 990, 530, 690])[xs % 4]
+    dx, dy, cost, costs = tm.search(ref - 150, ref, 6)
+    assert (dx == 0).all() and (dy == 0).all() and (cost == 4800).all()
+    tied = [i for i, (cx, _) in enumerate(tm.candidates(6)) if cx % 4 == 0]
+    assert len(tied) == 9
+    assert (costs[tied][:, :, 1:-1] == 4800).all()
+    assert (np.delete(costs, tied, axis=0) > 4800).all()
+
+
 def test_border_replication_on_ramp():
     ys, xs = np.mgrid[0:8, 0:64]
     ref = 8 * xs + 60 * ys

@@ -84,6 +84,7 @@ module tms_tb;
   bit          line_gap_on;
   bit          luma_stalls;
   bit          ref_late;
+  bit          out_line_ends;
   bit          ref_stalls;
   bit          out_random;
   bit          reset_run;
@@ -169,6 +170,7 @@ module tms_tb;
 
   int shadow_width;
   int shadow_height;
+  bit shadow_pass;
   int frame_width;
   int frame_height;
   int column;
@@ -177,10 +179,12 @@ module tms_tb;
   bit packet_open;
   int packet_address;
   int frames_started;
+  int filtered_started;
 
   function automatic void reset_framing();
     shadow_width   = 480 * 8;
     shadow_height  = 540 * 4;
+    shadow_pass    = 1'b1;
     frame_width    = shadow_width;
     frame_height   = shadow_height;
     column         = 0;
@@ -230,6 +234,8 @@ module tms_tb;
           shadow_width = 8 * clamp(int'(beat[9:0]), 8, 512);
         if (packet_address == 1)
           shadow_height = 4 * clamp(int'(beat[9:0]), 2, 1023);
+        if (packet_address == 2)
+          shadow_pass = beat[0];
         packet_address++;
         if (beat[10])
           packet_open = 1'b0;
@@ -245,6 +251,8 @@ module tms_tb;
       column       = 0;
       line         = 0;
       frames_started++;
+      if (!shadow_pass)
+        filtered_started++;
     end
     column++;
     if (column == frame_width) begin
@@ -277,12 +285,17 @@ module tms_tb;
   bit          luma_junk;
   int          luma_gap;
   int          luma_idle;
+  int          luma_late_index;
   int          ref_index;
   bit          ref_offered;
   bit          ref_junk;
   int          ref_idle;
   int          ref_late_index;
+  int          ref_pause_index;
+  int          ref_frames_taken;
   int          out_hold;
+  int          out_line_hold;
+  int          hold_column;
   int          out_index;
 
   // Values present at the coming edge
@@ -399,6 +412,11 @@ module tms_tb;
           end
           if (kind.line_first)
             line_start_edge = edge_count;
+          // Output held across the end of every line
+          if (out_line_ends && kind.line_first)
+            hold_column = frame_width - 1 - below(8);
+          if (out_line_ends && column_of_beat == hold_column)
+            out_line_hold = 4 + below(28);
           if (kind.frame_first)
             $display("tms_tb: frame %0d (%0dx%0d) starts at cycle %0d, luma beat %0d",
                      frames_started - 1, frame_width, frame_height, edge_count, luma_index);
@@ -414,6 +432,8 @@ module tms_tb;
 
     // Reference input
     if (at_ref_valid && at_ref_ready) begin
+      if (!at_ref_junk && at_ref_beat[31])
+        ref_frames_taken++;
       if (!at_ref_junk)
         ref_index++;
       ref_offered = 1'b0;
@@ -541,6 +561,10 @@ module tms_tb;
         kind = peek_beat(beat);
         if (luma_stalls && kind.framed && !kind.line_first && below(100) < 20) begin
           luma_idle = below(6);
+        end else if (luma_stalls && kind.line_first && luma_late_index != luma_index) begin
+          // Some lines start well after the shortest gap
+          luma_late_index = luma_index;
+          luma_idle       = below(100) < 40 ? below(80) : 0;
         end else begin
           luma_offered       = 1'b1;
           s_axis_luma_tvalid = 1'b1;
@@ -578,8 +602,16 @@ module tms_tb;
       end else begin
         ref_beat = ref_mem[ref_index];
         if (ref_late && ref_beat[31] && ref_late_index != ref_index) begin
-          ref_late_index = ref_index;
-          ref_idle       = 100 + below(400);
+          // A late reference frame starts only after the luma frame that takes it
+          if (filtered_started > ref_frames_taken) begin
+            ref_late_index = ref_index;
+            ref_idle       = 300 + below(300);
+          end
+        end else if (ref_late && ref_index > 0 && ref_mem[ref_index - 1][30] && ref_pause_index != ref_index) begin
+          // Pauses between reference lines
+          ref_pause_index = ref_index;
+          if (below(100) < 50)
+            ref_idle = below(300);
         end else if (ref_stalls && below(100) < 15) begin
           ref_idle = below(10);
         end else begin
@@ -598,6 +630,10 @@ module tms_tb;
       out_hold           = 0;
     end else if (!out_random) begin
       m_axis_luma_tready = 1'b1;
+    end else if (out_line_hold > 0) begin
+      m_axis_luma_tready = 1'b0;
+      out_line_hold--;
+      out_hold           = 0;
     end else if (out_hold > 0) begin
       out_hold--;
     end else begin
@@ -755,6 +791,7 @@ module tms_tb;
     line_gap_on       = test_name != "gap";
     luma_stalls       = test_name == "stalls";
     ref_late          = test_name == "backpressure";
+    out_line_ends     = test_name == "backpressure";
     ref_stalls        = test_name == "backpressure" || test_name == "stalls";
     out_random        = test_name == "backpressure" || test_name == "reset_bp";
     reset_run         = test_name == "reset" || test_name == "reset_bp";
@@ -831,6 +868,7 @@ module tms_tb;
     // Initial state
     reset_framing();
     frames_started   = 0;
+    filtered_started = 0;
     edge_count       = 0;
     reset_state      = RESET_LOW;
     reset_fall_edge  = 1;
@@ -845,8 +883,13 @@ module tms_tb;
     ref_offered      = 1'b0;
     ref_junk         = 1'b0;
     ref_idle         = 0;
+    luma_late_index  = -1;
     ref_late_index   = -1;
+    ref_pause_index  = -1;
+    ref_frames_taken = 0;
     out_hold         = 0;
+    out_line_hold    = 0;
+    hold_column      = -1;
     out_index        = 0;
     pixels_taken     = 0;
     pixel_offers     = 0;
