@@ -162,7 +162,18 @@ module tms_sequencer #(
 
   assign ref_needed = ({1'b0, y} + 13'd2 > {1'b0, last_y} + 13'd1) ? {1'b0, last_y} + 13'd1 : {1'b0, y} + 13'd2;
   assign gap_ok = gap == 5'd16;
-  assign ref_ok = new_frame | pass | (y < 12'd3) | (claimed & (ref_lines_done >= ref_needed));
+
+  // Reference readiness, registered
+  // It follows a finished reference line a cycle late, which only delays a
+  // start. It is cleared in the cycle after a line end, when y is already
+  // the next line's and the registered value is still the old line's.
+  always_ff @(posedge clock) begin
+    if (reset | line_end) begin
+      ref_ok <= 1'b0;
+    end else begin
+      ref_ok <= new_frame | pass | (y < 12'd3) | (claimed & (ref_lines_done >= ref_needed));
+    end
+  end
   assign search_ok = ~line_search | ((search_state == SEARCH_WAIT) & search_cur_primed & search_ref_primed);
 
   assign start = advance & ~in_line & head_pixel & (frame_on | head_start) & gap_ok & flush_ok & ref_ok & search_ok;
