@@ -47,16 +47,22 @@ module tms_compensate #(
       window[SEARCH_X:0] <= window[SEARCH_X+1:1];
   end
 
-  // Column offset dx+SEARCH_X and row offset dy+1 are registered once per
-  // window row and per output row, because each copy drives about a hundred
-  // mux selects.
-  (* keep *) logic [4:0][OFFSET_BITS-1:0] offset_q;
-  (* keep *) logic [2:0][1:0]             row_q;
-  (* keep *) logic [2:0][1:0]             row_select_q;
+  // Column offset dx+SEARCH_X is registered once per window row, shifter
+  // level and group of three columns, and row offset dy+1 once per output
+  // row, so that no copy drives more than about thirty mux selects.
+  localparam int GROUP = 3;
+
+  function automatic int level_span(int level);
+    return (level == OFFSET_BITS) ? COLUMNS : (1 << level) + 2;
+  endfunction
+
+  logic [OFFSET_BITS-1:0]       offset;
+  (* keep *) logic [2:0][1:0]   row_q;
+  (* keep *) logic [2:0][1:0]   row_select_q;
+
+  assign offset = OFFSET_BITS'(dx + SEARCH_X);
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 5; r++)
-      offset_q[r] <= OFFSET_BITS'(dx + SEARCH_X);
     for (int j = 0; j < 3; j++)
       row_q[j] <= 2'(dy + 1);
     row_select_q <= row_q;
@@ -67,7 +73,7 @@ module tms_compensate #(
 
   for (genvar r = 0; r < 5; r++) begin : g_row
     for (genvar b = OFFSET_BITS; b >= 0; b--) begin : g_bit
-      localparam int SPAN = (b == OFFSET_BITS) ? COLUMNS : (1 << b) + 2;
+      localparam int SPAN = level_span(b);
       logic [SPAN-1:0][9:0] pixel;
 
       if (b == OFFSET_BITS) begin : g_window
@@ -75,10 +81,17 @@ module tms_compensate #(
           assign pixel[c] = window[c][r];
         end
       end else begin : g_shift
-        localparam int ABOVE = (b + 1 == OFFSET_BITS) ? COLUMNS : (1 << (b + 1)) + 2;
+        localparam int ABOVE  = level_span(b + 1);
+        localparam int COPIES = (SPAN + GROUP - 1) / GROUP;
+        (* keep *) logic [COPIES-1:0] offset_q;
+
+        always_ff @(posedge clk) begin
+          offset_q <= {COPIES{offset[b]}};
+        end
+
         for (genvar c = 0; c < SPAN; c++) begin : g_column
           localparam int FAR = (c + (1 << b) < ABOVE) ? c + (1 << b) : ABOVE - 1;
-          assign pixel[c] = offset_q[r][b] ? g_bit[b+1].pixel[FAR] : g_bit[b+1].pixel[c];
+          assign pixel[c] = offset_q[c/GROUP] ? g_bit[b+1].pixel[FAR] : g_bit[b+1].pixel[c];
         end
       end
     end
@@ -97,26 +110,35 @@ module tms_compensate #(
 
   // current window, fed two cycles late to line up with the select, and
   // loaded like the reference window
-  logic [1:0]           cur_feed_q;
-  logic [1:0]           cur_first_q;
-  logic [1:0][2:0][9:0] cur_column_q;
-  logic [2:0][2:0][9:0] cur_window;
+  logic                            cur_feed_q;
+  logic                            cur_first_q;
+  (* keep *) logic [2:0]           cur_feed_late;
+  (* keep *) logic [2:1]           cur_first_late;
+  logic [1:0][2:0][9:0]            cur_column_q;
+  logic [2:0][2:0][9:0]            cur_window;
 
   always_ff @(posedge clk) begin
-    cur_feed_q   <= {cur_feed_q[0], cur_feed};
-    cur_first_q  <= {cur_first_q[0], cur_feed_first};
-    cur_column_q <= {cur_column_q[0], cur_column};
+    cur_feed_q     <= cur_feed;
+    cur_first_q    <= cur_feed_first;
+    cur_feed_late  <= {3{cur_feed_q}};
+    cur_first_late <= {2{cur_first_q}};
+    cur_column_q   <= {cur_column_q[0], cur_column};
   end
 
   always_ff @(posedge clk) begin
-    if (cur_first_q[1])
-      cur_window[2:1] <= {2{cur_column_q[1]}};
-    else if (cur_feed_q[1])
-      cur_window[2:1] <= {cur_column_q[1], cur_window[2]};
+    if (cur_first_late[2] | cur_feed_late[2])
+      cur_window[2] <= cur_column_q[1];
   end
 
   always_ff @(posedge clk) begin
-    if (cur_feed_q[1])
+    if (cur_first_late[1])
+      cur_window[1] <= cur_column_q[1];
+    else if (cur_feed_late[1])
+      cur_window[1] <= cur_window[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (cur_feed_late[0])
       cur_window[0] <= cur_window[1];
   end
 

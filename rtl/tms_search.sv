@@ -2,7 +2,7 @@
 // tms_search.sv : search window and one SAD lane per candidate
 // ============================================================================
 
-// latency 3 cycles, cur_valid to cost_valid
+// latency 4 cycles, cur_valid to cost_valid
 module tms_search #(
   parameter int SEARCH_X  = 6,
   parameter int TAG_WIDTH = 1
@@ -23,6 +23,7 @@ module tms_search #(
 );
 
   localparam int COLUMNS = 2*SEARCH_X + 1;
+  localparam int NCAND   = 3*COLUMNS;
 
   // Reference window, index 0 is column x-SEARCH_X. Column 0 is loaded
   // only into the upper SEARCH_X+1 window columns, because the SEARCH_X feeds
@@ -42,10 +43,10 @@ module tms_search #(
   end
 
   // control and current column, aligned with the window
-  logic [1:0]                  valid_q;
-  logic [1:0]                  first_q;
-  logic [1:0]                  last_q;
-  logic [2:0][TAG_WIDTH-1:0]   tag_q;
+  logic [2:0]                  valid_q;
+  logic                        first_q;
+  logic [2:0]                  last_q;
+  logic [3:0][TAG_WIDTH-1:0]   tag_q;
   logic [3:0][9:0]             cur_q;
 
   always_ff @(posedge clk) begin
@@ -53,33 +54,39 @@ module tms_search #(
       valid_q    <= '0;
       cost_valid <= 1'b0;
     end else begin
-      valid_q    <= {valid_q[0], cur_valid};
-      cost_valid <= valid_q[1] & last_q[1];
+      valid_q    <= {valid_q[1:0], cur_valid};
+      cost_valid <= valid_q[2] & last_q[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    first_q <= {first_q[0], block_first};
-    last_q  <= {last_q[0], block_last};
-    tag_q   <= {tag_q[1:0], tag_in};
+    first_q <= block_first;
+    last_q  <= {last_q[1:0], block_last};
+    tag_q   <= {tag_q[2:0], tag_in};
     cur_q   <= cur_column;
   end
 
-  assign tag_out = tag_q[2];
+  assign tag_out = tag_q[3];
+
+  // Every lane keeps its own copy of the block restart, because one flag
+  // would drive the accumulator clear of all lanes.
+  (* keep *) logic [NCAND-1:0] lane_first_q;
+
+  always_ff @(posedge clk) begin
+    lane_first_q <= {NCAND{first_q}};
+  end
 
   // SAD lanes, v = dy + 1 and h = dx + SEARCH_X
   for (genvar v = 0; v < 3; v++) begin : g_dy
     for (genvar h = 0; h < COLUMNS; h++) begin : g_dx
+      localparam int LANE = v*COLUMNS + h;
+
       logic [3:0][10:0] difference;
       logic [3:0][9:0]  magnitude;
       logic [3:0]       negative;
       logic [9:0]       first_half;
       logic [9:0]       first_sum;
       logic [9:0]       first_carry;
-      logic [10:0]      second_in;
-      logic [10:0]      second_half;
-      logic [10:0]      second_sum;
-      logic [10:0]      second_carry;
 
       // A negative difference is kept as its one's complement, and the
       // missing +1 of each row enters a free carry slot further on.
@@ -89,44 +96,73 @@ module tms_search #(
         assign negative[j]   = difference[j][10];
       end
 
-      // column sum in carry-save form
-      assign first_half   = magnitude[0] ^ magnitude[1];
-      assign first_sum    = first_half ^ magnitude[2];
-      assign first_carry  = (first_half & magnitude[2]) | (~first_half & magnitude[0]);
-      assign second_in    = {first_carry, negative[0]};
-      assign second_half  = {1'b0, first_sum} ^ second_in;
-      assign second_sum   = second_half ^ {1'b0, magnitude[3]};
-      assign second_carry = (second_half & {1'b0, magnitude[3]}) | (~second_half & second_in);
+      // first three rows in carry-save form
+      assign first_half  = magnitude[0] ^ magnitude[1];
+      assign first_sum   = first_half ^ magnitude[2];
+      assign first_carry = (first_half & magnitude[2]) | (~first_half & magnitude[0]);
 
-      logic [10:0] column_sum;
-      logic [11:0] column_carry;
-      logic [1:0]  column_negative;
+      logic [9:0]  column_sum;
+      logic [10:0] column_carry;
+      logic [9:0]  column_last;
+      logic [2:0]  column_negative;
 
       always_ff @(posedge clk) begin
-        column_sum      <= second_sum;
-        column_carry    <= {second_carry, negative[1]};
-        column_negative <= negative[3:2];
+        column_sum      <= first_sum;
+        column_carry    <= {first_carry, negative[0]};
+        column_last     <= magnitude[3];
+        column_negative <= negative[3:1];
       end
 
-      // block accumulation, restarted on the first column
+      // Block accumulation stays in carry-save form. The sum never exceeds
+      // 32 x 1023, so every vector is kept modulo 2^15.
       logic [14:0] sum;
-      logic [14:0] base;
-      logic [14:0] third_half;
-      logic [14:0] third_sum;
-      logic [14:0] third_carry;
-      logic [15:0] total;
+      logic [14:0] carry;
+      logic [14:0] base_sum;
+      logic [14:0] base_carry;
+      logic [14:0] row_a;
+      logic [14:0] row_b;
+      logic [14:0] row_c;
+      logic [14:0] row_sum;
+      logic [14:0] row_major;
+      logic [14:0] mix_sum;
+      logic [14:0] mix_major;
+      logic [14:0] next_sum;
+      logic [14:0] next_major;
+      logic [14:0] next_carry;
 
-      assign base        = first_q[1] ? 15'd0 : sum;
-      assign third_half  = base ^ 15'(column_sum);
-      assign third_sum   = third_half ^ 15'(column_carry);
-      assign third_carry = (third_half & 15'(column_carry)) | (~third_half & base);
-      assign total       = {third_sum, 1'b1} + {third_carry[13:0], column_negative[0], column_negative[1]};
+      assign base_sum   = lane_first_q[LANE] ? 15'd0 : sum;
+      assign base_carry = lane_first_q[LANE] ? 15'd0 : carry;
+
+      assign row_a     = 15'(column_sum);
+      assign row_b     = 15'(column_carry);
+      assign row_c     = 15'(column_last);
+      assign row_sum   = row_a ^ row_b ^ row_c;
+      assign row_major = (row_a & row_b) | (row_a & row_c) | (row_b & row_c);
+
+      assign mix_sum   = row_sum ^ {row_major[13:0], column_negative[0]} ^ base_sum;
+      assign mix_major = (row_sum & {row_major[13:0], column_negative[0]}) | ((row_sum ^ {row_major[13:0], column_negative[0]}) & base_sum);
+
+      assign next_sum   = mix_sum ^ {mix_major[13:0], column_negative[1]} ^ base_carry;
+      assign next_major = (mix_sum & {mix_major[13:0], column_negative[1]}) | ((mix_sum ^ {mix_major[13:0], column_negative[1]}) & base_carry);
+      assign next_carry = {next_major[13:0], column_negative[2]};
 
       always_ff @(posedge clk) begin
-        sum <= total[15:1];
+        sum   <= next_sum;
+        carry <= next_carry;
       end
 
-      assign cost[v*COLUMNS + h] = sum;
+      // carry-select resolve, low 7 and high 8 bits
+      logic [7:0] low;
+      logic [7:0] high_zero;
+      logic [7:0] high_one;
+
+      assign low       = {1'b0, sum[6:0]} + {1'b0, carry[6:0]};
+      assign high_zero = sum[14:7] + carry[14:7];
+      assign high_one  = sum[14:7] + carry[14:7] + 8'd1;
+
+      always_ff @(posedge clk) begin
+        cost[LANE] <= {low[7] ? high_one : high_zero, low[6:0]};
+      end
     end
   end
 

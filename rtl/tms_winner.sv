@@ -23,11 +23,10 @@ module tms_winner #(
   localparam int NCAND    = 3*COLUMNS;
   localparam int DX_WIDTH = $clog2(SEARCH_X+1) + 1;
   localparam int WIDTH    = 15 + DX_WIDTH + 2;
-  localparam int LEVELS   = $clog2(NCAND);
-  localparam int STAGES   = (LEVELS + 1) / 2;
+  localparam int STAGES   = (NCAND > 16) ? 3 : 2;
 
   function automatic int level_count(int level);
-    return (NCAND + (1 << level) - 1) >> level;
+    return (NCAND + (1 << (2*level)) - 1) >> (2*level);
   endfunction
 
   // sort key (|dx|+|dy|, dy, dx), candidate n = (dy+1)*COLUMNS + dx+SEARCH_X
@@ -52,8 +51,8 @@ module tms_winner #(
     return count;
   endfunction
 
-  // Leaves are placed in rank order, so every left subtree holds lower ranks
-  // than its right neighbour and a tie always keeps the left entry.
+  // Leaves are placed in rank order, so every group entry holds lower ranks
+  // than the entries after it.
   logic [NCAND-1:0][WIDTH-1:0] leaf;
 
   for (genvar n = 0; n < NCAND; n++) begin : g_leaf
@@ -62,42 +61,60 @@ module tms_winner #(
     assign leaf[rank_of(n)] = {cost[n], LEAF_DX, LEAF_DY};
   end
 
-  // compare tree, registered after every second level and the last
-  for (genvar l = 1; l <= LEVELS; l++) begin : g_level
+  // Compare tree of four-entry groups, one register per level. Every pair
+  // of a group is compared at once, so a level costs one compare and an
+  // AND-OR select. Within a group a lower index holds lower ranks, so an
+  // entry wins against a lower index only on a strictly lower cost.
+  for (genvar l = 1; l <= STAGES; l++) begin : g_level
     for (genvar i = 0; i < level_count(l); i++) begin : g_node
-      logic [WIDTH-1:0] left;
-      logic [WIDTH-1:0] best;
-      logic [WIDTH-1:0] result;
+      localparam int ENTRIES = (level_count(l-1) - 4*i < 4) ? level_count(l-1) - 4*i : 4;
 
-      if (l == 1) begin : g_leaf_left
-        assign left = leaf[2*i];
-      end else begin : g_node_left
-        assign left = g_level[l-1].g_node[2*i].result;
+      logic [ENTRIES-1:0][WIDTH-1:0] entry;
+      logic [ENTRIES-1:0][ENTRIES-1:0] below;
+      logic [ENTRIES-1:0]            wins;
+      logic [WIDTH-1:0]              best;
+      logic [WIDTH-1:0]              result;
+
+      for (genvar a = 0; a < ENTRIES; a++) begin : g_entry
+        if (l == 1) begin : g_leaf
+          assign entry[a] = leaf[4*i + a];
+        end else begin : g_result
+          assign entry[a] = g_level[l-1].g_node[4*i + a].result;
+        end
       end
 
-      if (2*i + 1 < level_count(l-1)) begin : g_compare
-        logic [WIDTH-1:0] right;
-        if (l == 1) begin : g_leaf_right
-          assign right = leaf[2*i + 1];
-        end else begin : g_node_right
-          assign right = g_level[l-1].g_node[2*i + 1].result;
+      for (genvar a = 0; a < ENTRIES; a++) begin : g_pair
+        for (genvar b = 0; b < ENTRIES; b++) begin : g_against
+          if (b < a) begin : g_compare
+            assign below[a][b] = entry[a][WIDTH-1 -: 15] < entry[b][WIDTH-1 -: 15];
+          end else begin : g_none
+            assign below[a][b] = 1'b0;
+          end
         end
-        assign best = (right[WIDTH-1 -: 15] < left[WIDTH-1 -: 15]) ? right : left;
-      end else begin : g_pass
-        assign best = left;
       end
 
-      if (l % 2 == 0 || l == LEVELS) begin : g_register
-        always_ff @(posedge clk) begin
-          result <= best;
+      always_comb begin
+        for (int a = 0; a < ENTRIES; a++) begin
+          wins[a] = 1'b1;
+          for (int b = 0; b < ENTRIES; b++) begin
+            if (b < a)
+              wins[a] = wins[a] & below[a][b];
+            if (b > a)
+              wins[a] = wins[a] & ~below[b][a];
+          end
         end
-      end else begin : g_wire
-        assign result = best;
+        best = '0;
+        for (int a = 0; a < ENTRIES; a++)
+          best = best | (entry[a] & {WIDTH{wins[a]}});
+      end
+
+      always_ff @(posedge clk) begin
+        result <= best;
       end
     end
   end
 
-  assign {vector_cost, dx, dy} = g_level[LEVELS].g_node[0].result;
+  assign {vector_cost, dx, dy} = g_level[STAGES].g_node[0].result;
 
   // valid and tag
   logic [STAGES-1:0]                valid_q;
