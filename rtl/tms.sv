@@ -33,10 +33,10 @@ module tms #(
 
   // Pipeline timing in advanced cycles
   // The compensation of a column runs OUTPUT_DELAY slots after its input
-  // pixel. The search (3) and winner (3) place the vector of block bx in the
-  // queue 15 slots after column 8bx, and the output streams need 17 slots to
+  // pixel. The search (4) and winner (3) place the vector of block bx in the
+  // queue 16 slots after column 8bx, and the output streams need 17 slots to
   // prime at SEARCH_X = 8, which sets the delay.
-  localparam int SEARCH_LATENCY = 3;
+  localparam int SEARCH_LATENCY = 4;
   localparam int OUTPUT_DELAY   = 18;
   localparam int SEARCH_TAIL    = SEARCH_LATENCY + 2;
   localparam int WRITE_DELAY    = OUTPUT_DELAY + 2;
@@ -61,6 +61,7 @@ module tms #(
   );
 
   logic advance;
+  logic advance_rings;
   logic search_active;
   logic clock_pipe;
   logic clock_search;
@@ -203,11 +204,13 @@ module tms #(
     .clock                 (clk),
     .reset                 (core_reset[1]),
     .advance               (advance),
+    .advance_rings         (advance_rings),
     .phase                 (phase),
     .head_pixel            (head_pixel),
     .head_start            (head_start),
     .next_head_pixel       (next_head_pixel),
     .pixel_pop             (pixel_pop),
+    .config_taken          (config_valid),
     .shadow_width          (shadow_width),
     .shadow_height         (shadow_height),
     .shadow_pass           (shadow_pass),
@@ -329,7 +332,7 @@ module tms #(
     .clock               (clk),
     .clock_pipe          (clock_pipe),
     .reset               (core_reset[2]),
-    .advance             (advance),
+    .advance             (advance_rings),
     .phase               (phase),
     .pixel_valid         (pixel_valid),
     .pixel               (pixel),
@@ -360,7 +363,7 @@ module tms #(
     .clock                 (clk),
     .clock_pipe            (clock_pipe),
     .reset                 (core_reset[2]),
-    .advance               (advance),
+    .advance               (advance_rings),
     .phase                 (phase),
     .write_valid           (ref_write_valid),
     .write_slot            (ref_write_slot),

@@ -256,14 +256,15 @@ module tms_cur_ring #(
     assign gradient_hit[i] = gradient_request & ((gradient_macro[0] == 2'(i)) | (gradient_macro[1] == 2'(i)) | (gradient_macro[2] == 2'(i)));
     assign enable = write_hit[i] | search_hit[i] | gradient_hit[i];
 
+    // Address by phase
+    // Each requester owns one phase, so the phase alone picks the address and
+    // the late request only drives the enable.
     always_comb begin
-      if (write_hit[i]) begin
-        ram_address = write_address;
-      end else if (search_hit[i]) begin
-        ram_address = search_address;
-      end else begin
-        ram_address = gradient_address;
-      end
+      case (phase)
+        2'd0:    ram_address = write_address;
+        2'd1:    ram_address = search_address;
+        default: ram_address = gradient_address;
+      endcase
     end
 
     tms_ram_line u_ram (

@@ -37,52 +37,78 @@ module tms_luma_in (
   logic [1:0]      write_pointer;
   logic [2:0]      count;
 
-  logic            head_valid;
   logic [BEAT-1:0] head_beat;
   logic [BEAT-1:0] second_beat;
   logic            pop;
   logic            push;
 
-  assign head_valid = count != 3'd0;
   assign head_beat = entry[read_pointer];
   assign second_beat = entry[read_pointer + 2'd1];
 
-  assign head_pixel = head_valid & ~head_beat[11];
-  assign head_start = head_beat[10];
+  // Head flags, registered
+  // They are set one cycle ahead from the beat that becomes the head, so the
+  // pop decision starts from flops rather than from the entry select.
+  logic head_config;
+  logic head_start_flag;
+
+  assign head_start = head_start_flag;
   assign head_data = head_beat[9:0];
 
-  assign config_valid = head_valid & head_beat[11];
+  assign config_valid = head_config;
   assign config_last = head_beat[12];
   assign config_data = head_beat[9:0];
 
-  assign pop = config_valid | (head_pixel & pixel_pop);
+  assign pop = head_config | (head_pixel & pixel_pop);
   assign push = input_valid & ((count != 3'd4) | pop);
 
   // Head after this cycle
+  logic            next_valid;
+  logic [BEAT-1:0] next_beat;
+
   always_comb begin
-    if (pop) begin
-      if (count >= 3'd2) begin
-        next_head_pixel = ~second_beat[11];
-      end else begin
-        next_head_pixel = input_valid & ~input_beat[11];
-      end
-    end else if (head_valid) begin
-      next_head_pixel = head_pixel;
+    if (pop & (count >= 3'd2)) begin
+      next_valid = 1'b1;
+      next_beat = second_beat;
+    end else if (~pop & (count != 3'd0)) begin
+      next_valid = 1'b1;
+      next_beat = head_beat;
     end else begin
-      next_head_pixel = input_valid & ~input_beat[11];
+      next_valid = input_valid;
+      next_beat = input_beat;
     end
   end
 
-  // Ready, counted as if the beat offered now is taken
-  logic [3:0] held_after;
+  assign next_head_pixel = next_valid & ~next_beat[11];
 
-  assign held_after = {1'b0, count} + {3'd0, input_valid} + {3'd0, s_axis_luma_tready} - {3'd0, pop};
+  always_ff @(posedge clock) begin
+    if (port_reset) begin
+      head_pixel <= 1'b0;
+      head_config <= 1'b0;
+    end else begin
+      head_pixel <= next_head_pixel;
+      head_config <= next_valid & next_beat[11];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    head_start_flag <= next_beat[10];
+  end
+
+  // Ready, counted as if the beat offered now is taken
+  // Both outcomes of the pop are formed from flops and the pop selects one.
+  logic [3:0] held_before;
+  logic       ready_hold;
+  logic       ready_pop;
+
+  assign held_before = {1'b0, count} + {3'd0, input_valid} + {3'd0, s_axis_luma_tready};
+  assign ready_hold = held_before < 4'd5;
+  assign ready_pop = held_before < 4'd6;
 
   always_ff @(posedge clock) begin
     if (port_reset) begin
       s_axis_luma_tready <= 1'b0;
     end else begin
-      s_axis_luma_tready <= held_after < 4'd5;
+      s_axis_luma_tready <= pop ? ready_pop : ready_hold;
     end
   end
 
@@ -104,11 +130,17 @@ module tms_luma_in (
   end
 
   // FIFO
+  logic [2:0] count_hold;
+  logic [2:0] count_pop;
+
+  assign count_hold = count + {2'd0, input_valid & (count != 3'd4)};
+  assign count_pop = count + {2'd0, input_valid} - 3'd1;
+
   always_ff @(posedge clock) begin
     if (port_reset) begin
       count <= 3'd0;
     end else begin
-      count <= count + {2'd0, push} - {2'd0, pop};
+      count <= pop ? count_pop : count_hold;
     end
   end
 

@@ -37,23 +37,20 @@ module tms_read_stream #(
   logic        landing_1;
   logic        landing_2;
   logic        landing_3;
+  logic        at_end;
 
   // Pop and word release
   logic pop_now;
-  logic at_end;
   logic word_done;
 
   assign pop_now = advance & pop & ~restart;
-  assign at_end = pop_index == line_last_pixel;
   assign word_done = pop_now & ~at_end & (pop_offset == 2'd2);
 
   // Read issue
   // A word is read in the stream's phase while fewer than three words are
   // held or in flight, counting the word that this cycle's pop releases.
-  logic [1:0] owned_after_pop;
-
-  assign owned_after_pop = words_owned - {1'b0, word_done};
-  assign read_request = advance & phase_hit & ~restart & ~issued_all & (owned_after_pop != 2'd3);
+  // The pop enters last, so the test of the count runs from flops.
+  assign read_request = advance & phase_hit & ~restart & ~issued_all & ((words_owned != 2'd3) | word_done);
   assign read_address = issue_word;
 
   // Landing three cycles after the read: input register, macro, capture
@@ -76,9 +73,11 @@ module tms_read_stream #(
   end
 
   // Counters
+  logic       issued_next;
   logic [1:0] next_slot_land;
   logic [1:0] next_slot_pop;
 
+  assign issued_next = {1'b0, issue_pixel} + 13'd3 > {1'b0, line_last_pixel};
   assign next_slot_land = (land_slot == 2'd2) ? 2'd0 : land_slot + 2'd1;
   assign next_slot_pop = (pop_slot == 2'd2) ? 2'd0 : pop_slot + 2'd1;
 
@@ -87,6 +86,7 @@ module tms_read_stream #(
       issue_word <= 11'd0;
       issue_pixel <= 12'd0;
       issued_all <= reset;
+      at_end <= ~reset & (last_pixel == 12'd0);
       pop_index <= 12'd0;
       pop_offset <= 2'd0;
       pop_slot <= 2'd0;
@@ -97,7 +97,7 @@ module tms_read_stream #(
       if (read_request) begin
         issue_word <= issue_word + 11'd1;
         issue_pixel <= issue_pixel + 12'd3;
-        issued_all <= {1'b0, issue_pixel} + 13'd3 > {1'b0, line_last_pixel};
+        issued_all <= issued_next;
       end
 
       if (landing_3) begin
@@ -105,6 +105,7 @@ module tms_read_stream #(
       end
 
       if (pop_now & ~at_end) begin
+        at_end <= pop_index + 12'd1 == line_last_pixel;
         pop_index <= pop_index + 12'd1;
         pop_offset <= (pop_offset == 2'd2) ? 2'd0 : pop_offset + 2'd1;
       end
@@ -125,21 +126,66 @@ module tms_read_stream #(
   end
 
   // Readiness
-  logic [3:0] pixels_landed;
-  logic       in_flight;
+  function automatic logic primed_state(input logic [1:0] landed, input logic [1:0] offset,
+                                        input logic [1:0] owned, input logic issued);
+    logic [3:0] pixels;
+    pixels = {landed, 1'b0} + {2'd0, landed} - {2'd0, offset};
+    return (pixels >= 4'd6) | ((pixels >= 4'd3) & (owned != landed)) | (issued & (owned == landed) & (landed != 2'd0));
+  endfunction
 
-  assign pixels_landed = {words_landed, 1'b0} + {2'd0, words_landed} - {2'd0, pop_offset};
-  assign in_flight = words_owned != words_landed;
   assign ready = words_landed != 2'd0;
-  assign primed = (pixels_landed >= 4'd6) | ((pixels_landed >= 4'd3) & in_flight) | (issued_all & ~in_flight & ready);
-
   assign finished = issued_all;
 
+  // Primed, registered
+  // The state after this cycle is formed from flops for a pop and for none,
+  // and the pop selects one, so the flag is exact and the admission of a
+  // line does not wait behind the word counters.
+  logic       release_pop;
+  logic       request_hold;
+  logic       request_pop;
+  logic [1:0] offset_pop;
+  logic       primed_hold;
+  logic       primed_pop;
+
+  assign release_pop = ~at_end & (pop_offset == 2'd2);
+  assign request_hold = advance & phase_hit & ~restart & ~issued_all & (words_owned != 2'd3);
+  assign request_pop = advance & phase_hit & ~restart & ~issued_all & ((words_owned != 2'd3) | release_pop);
+  assign offset_pop = at_end ? pop_offset : (pop_offset == 2'd2) ? 2'd0 : pop_offset + 2'd1;
+
+  assign primed_hold = primed_state(words_landed + {1'b0, landing_3}, pop_offset,
+                                    words_owned + {1'b0, request_hold},
+                                    request_hold ? issued_next : issued_all);
+  assign primed_pop = primed_state(words_landed + {1'b0, landing_3} - {1'b0, release_pop}, offset_pop,
+                                   words_owned + {1'b0, request_pop} - {1'b0, release_pop},
+                                   request_pop ? issued_next : issued_all);
+
+  always_ff @(posedge clock) begin
+    if (reset | (advance & restart)) begin
+      primed <= 1'b0;
+    end else begin
+      primed <= pop_now ? primed_pop : primed_hold;
+    end
+  end
+
   // Checks
+  // The registered flag is compared with the counters once the first reset
+  // has set them.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset) begin
       // every pop finds its word landed
       assert (!(pop_now && !ready));
+    end
+    if (!reset && reset_seen) begin
+      // the registered flag follows the counters
+      assert (primed == primed_state(words_landed, pop_offset, words_owned, issued_all));
     end
   end
 

@@ -192,10 +192,13 @@ module tms_ref_ring (
     assign compensate_hit[i] = compensate_request & compensate_reads & compensate_uses[i];
     assign enable = write_hit[i] | search_hit[i] | compensate_hit[i];
 
+    // Address by writer and phase
+    // The readers own one phase each, so the late read request only drives
+    // the enable.
     always_comb begin
       if (write_hit[i]) begin
         ram_address = write_address;
-      end else if (search_hit[i]) begin
+      end else if (phase == 2'd1) begin
         ram_address = search_address;
       end else begin
         ram_address = compensate_address;

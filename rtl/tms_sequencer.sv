@@ -10,6 +10,7 @@ module tms_sequencer #(
   input  logic        clock,
   input  logic        reset,
   output logic        advance,
+  output logic        advance_rings,
   output logic [1:0]  phase,
 
   // Luma input
@@ -17,6 +18,7 @@ module tms_sequencer #(
   input  logic        head_start,
   input  logic        next_head_pixel,
   output logic        pixel_pop,
+  input  logic        config_taken,
 
   // Configuration
   input  logic [9:0]  shadow_width,
@@ -99,9 +101,11 @@ module tms_sequencer #(
   logic [4:0]  gap;
   logic [TIMER_BITS-1:0] line_timer;
   logic [TIMER_BITS-1:0] period;
-  logic [TIMER_BITS-1:0] flush_timer;
+  logic [TIMER_BITS-1:0] flush_left;
+  logic        flush_due;
   logic [2:0]  flush_count;
   logic        claimed;
+  logic        x_at_last;
 
   // Width and height of a frame about to start
   logic [11:0] new_last_x;
@@ -111,12 +115,27 @@ module tms_sequencer #(
   assign new_last_y = {shadow_height, 2'd0} - 12'd1;
 
   // Flush of the previous frame
+  // A down counter gives the cycles to the next flush line, and flush_due
+  // marks zero, so the tick comes from flops.
   logic flush_tick;
 
-  assign flush_tick = (flush_count != 3'd4) & (flush_timer == period);
+  assign flush_tick = ~flush_count[2] & flush_due;
 
   function automatic logic flush_reached(input logic [2:0] count, input logic tick, input logic [2:0] lines);
     return (count >= lines) | ((count == lines - 3'd1) & tick);
+  endfunction
+
+  function automatic logic flush_allows(input logic [2:0] count, input logic tick, input logic fresh,
+                                        input logic same_width, input logic [11:0] line);
+    if (count == 3'd4) begin
+      return 1'b1;
+    end else if (fresh) begin
+      return same_width & flush_reached(count, tick, 3'd1);
+    end else if (line < 12'd3) begin
+      return flush_reached(count, tick, 3'(line) + 3'd1);
+    end else begin
+      return flush_reached(count, tick, 3'd4);
+    end
   endfunction
 
   // ==========================================================================
@@ -126,7 +145,9 @@ module tms_sequencer #(
   logic        new_frame;
   logic [11:0] line;
   logic        line_search;
+  logic        same_width;
   logic        flush_ok;
+  logic        flush_ok_now;
   logic        gap_ok;
   logic        ref_ok;
   logic        search_ok;
@@ -148,20 +169,53 @@ module tms_sequencer #(
   assign line = new_frame ? 12'd0 : y;
   assign line_search = line[1:0] == 2'd3;
 
-  always_comb begin
-    if (flush_count == 3'd4) begin
-      flush_ok = 1'b1;
-    end else if (new_frame) begin
-      flush_ok = (new_last_x == last_x) & flush_reached(flush_count, flush_tick, 3'd1);
-    end else if (y < 12'd3) begin
-      flush_ok = flush_reached(flush_count, flush_tick, 3'(y) + 3'd1);
+  assign same_width = new_last_x == last_x;
+  assign flush_ok_now = flush_allows(flush_count, flush_tick, new_frame, same_width, y);
+
+  // Flush permission, registered
+  // It is formed from the flush state after this cycle's tick. A start or a
+  // line end clears it for one cycle, when the line or the gap blocks a
+  // start anyway, and y and the frame are then the next line's. After a
+  // configuration beat a new frame of the same width waits one cycle, since
+  // the width compare has not seen the new register yet. That delays only a
+  // frame start placed right behind a packet, never a line of a running
+  // stream, whose packets are followed by the line gap.
+  logic [2:0] flush_count_after;
+  logic       flush_due_after;
+  logic       flush_tick_after;
+
+  assign flush_count_after = flush_count + {2'd0, advance & flush_tick};
+  assign flush_due_after = (advance & ~flush_count[2]) ? (flush_tick ? (period == 1) : (flush_left == 1)) : flush_due;
+  assign flush_tick_after = ~flush_count_after[2] & flush_due_after;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      flush_ok <= 1'b1;
     end else begin
-      flush_ok = flush_reached(flush_count, flush_tick, 3'd4);
+      flush_ok <= ~(start | line_end) & flush_allows(flush_count_after, flush_tick_after, new_frame,
+                                                     same_width & ~config_taken, y);
     end
   end
 
   assign ref_needed = ({1'b0, y} + 13'd2 > {1'b0, last_y} + 13'd1) ? {1'b0, last_y} + 13'd1 : {1'b0, y} + 13'd2;
-  assign gap_ok = gap == 5'd16;
+
+  // Reference lines needed, kept in step with y and last_y
+  logic [12:0] ref_needed_held;
+  logic [12:0] ref_needed_next;
+  logic [12:0] ref_needed_first;
+
+  assign ref_needed_next = ({1'b0, y} + 13'd3 > {1'b0, last_y} + 13'd1) ? {1'b0, last_y} + 13'd1 : {1'b0, y} + 13'd3;
+  assign ref_needed_first = (13'd2 > {1'b0, new_last_y} + 13'd1) ? {1'b0, new_last_y} + 13'd1 : 13'd2;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      ref_needed_held <= 13'd1;
+    end else if (start & new_frame) begin
+      ref_needed_held <= ref_needed_first;
+    end else if (line_end) begin
+      ref_needed_held <= ref_needed_next;
+    end
+  end
 
   // Reference readiness, registered
   // It follows a finished reference line a cycle late, which only delays a
@@ -171,22 +225,23 @@ module tms_sequencer #(
     if (reset | line_end) begin
       ref_ok <= 1'b0;
     end else begin
-      ref_ok <= new_frame | pass | (y < 12'd3) | (claimed & (ref_lines_done >= ref_needed));
+      ref_ok <= new_frame | pass | (y < 12'd3) | (claimed & (ref_lines_done >= ref_needed_held));
     end
   end
+
   assign search_ok = ~line_search | ((search_state == SEARCH_WAIT) & search_cur_primed & search_ref_primed);
 
   assign start = advance & ~in_line & head_pixel & (frame_on | head_start) & gap_ok & flush_ok & ref_ok & search_ok;
   assign drop = head_pixel & ~frame_on & ~head_start;
   assign take = start | (advance & in_line);
-  assign line_end = advance & in_line & (x == last_x);
+  assign line_end = advance & in_line & x_at_last;
   assign pixel_pop = take | drop;
   assign config_load = start & new_frame;
 
   assign take_x = in_line ? x : 12'd0;
   assign take_line = line;
   assign take_first = start;
-  assign take_last = in_line & (x == last_x);
+  assign take_last = in_line & x_at_last;
   assign take_search = line_search;
 
   // ==========================================================================
@@ -197,13 +252,20 @@ module tms_sequencer #(
 
   assign in_line_next = (in_line & ~line_end) | start;
 
+  // The rings take their own copy to halve the load on the sequencer's flop
+  (* keep *) logic advance_copy;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       advance <= 1'b0;
+      advance_copy <= 1'b0;
     end else begin
       advance <= output_room & (~in_line_next | next_head_pixel);
+      advance_copy <= output_room & (~in_line_next | next_head_pixel);
     end
   end
+
+  assign advance_rings = advance_copy;
 
   // Word phase, counted in advanced cycles
   always_ff @(posedge clock) begin
@@ -228,9 +290,12 @@ module tms_sequencer #(
       last_y <= 12'd0;
       pass <= 1'b1;
       gap <= 5'd16;
+      gap_ok <= 1'b1;
+      x_at_last <= 1'b0;
       line_timer <= '0;
       period <= '0;
-      flush_timer <= '0;
+      flush_left <= '0;
+      flush_due <= 1'b0;
       flush_count <= 3'd4;
       claim <= 1'b0;
       claimed <= 1'b0;
@@ -264,11 +329,20 @@ module tms_sequencer #(
         x <= x + 12'd1;
       end
 
-      // idle slots since the last pixel
+      // last pixel of the line, one cycle ahead
+      if (start | line_end) begin
+        x_at_last <= 1'b0;
+      end else if (advance & in_line) begin
+        x_at_last <= x + 12'd1 == last_x;
+      end
+
+      // idle slots since the last pixel, and their end one cycle ahead
       if (take) begin
         gap <= 5'd0;
+        gap_ok <= 1'b0;
       end else if (advance & (gap != 5'd16)) begin
         gap <= gap + 5'd1;
+        gap_ok <= gap == 5'd15;
       end
 
       // line period and flush timer
@@ -280,14 +354,16 @@ module tms_sequencer #(
 
       if (start & ~new_frame & (y == last_y)) begin
         period <= line_timer;
-        flush_timer <= 1;
+        flush_left <= line_timer - 1'b1;
+        flush_due <= line_timer == 1;
         flush_count <= 3'd0;
-      end else if (advance & (flush_count != 3'd4)) begin
+      end else if (advance & ~flush_count[2]) begin
+        flush_due <= flush_due_after;
         if (flush_tick) begin
-          flush_timer <= 1;
+          flush_left <= period - 1'b1;
           flush_count <= flush_count + 3'd1;
-        end else if (flush_timer != TIMER_MAX) begin
-          flush_timer <= flush_timer + 1'b1;
+        end else begin
+          flush_left <= flush_left - 1'b1;
         end
       end
     end
@@ -376,7 +452,10 @@ module tms_sequencer #(
   logic [3:0]  compensate_prefill;
   logic        gradient_prefill;
   logic        out_event;
+  logic        input_event;
+  logic        flush_event;
   logic [11:0] event_line;
+  logic        event_first;
 
   // Frame of the running output line, and of the next one when it is new
   logic [2:0]  active_base;
@@ -397,15 +476,14 @@ module tms_sequencer #(
   assign column_pass = active_pass;
 
   // Output line y-3 follows input line y, and flush lines follow the timer
-  always_comb begin
-    if (start & ~new_frame & (y >= 12'd3)) begin
-      out_event = 1'b1;
-      event_line = y - 12'd3;
-    end else begin
-      out_event = advance & flush_tick & (flush_count < 3'd3);
-      event_line = active_last_line - 12'd2 + 12'(flush_count);
-    end
-  end
+  logic [11:0] flush_line;
+
+  assign flush_line = active_last_line - 12'd2 + 12'(flush_count);
+  assign input_event = start & ~new_frame & (y >= 12'd3);
+  assign flush_event = advance & flush_tick & (flush_count < 3'd3);
+  assign out_event = input_event | flush_event;
+  assign event_line = input_event ? y - 12'd3 : flush_line;
+  assign event_first = input_event ? (y == 12'd3) : (flush_line == 12'd0);
 
   // Streams restart as soon as the previous output line has ended, for the
   // next line of the same frame, and otherwise once the next line is known.
@@ -451,7 +529,7 @@ module tms_sequencer #(
         pending <= 1'b1;
         pending_timer <= 6'(OUTPUT_DELAY - 1);
         pending_line <= event_line;
-        if (event_line == 12'd0) begin
+        if (event_first) begin
           pending_frame <= 1'b1;
           next_base <= ref_base;
           next_pass <= pass;
@@ -527,6 +605,28 @@ module tms_sequencer #(
   // ==========================================================================
   // Checks
   // ==========================================================================
+
+  // The registered admission flags are compared with their sources once the
+  // first reset has set them.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset && reset_seen) begin
+      // registered admission flags match their sources where they count
+      assert (!(in_line && (x_at_last != (x == last_x))));
+      assert (gap_ok == (gap == 5'd16));
+      assert (ref_needed_held == ref_needed);
+      assert (!(!flush_count[2] && (flush_due != (flush_left == '0))));
+      assert (!(!in_line && gap_ok && flush_ok && !flush_ok_now));
+      assert (!(!in_line && gap_ok && !flush_ok && flush_ok_now && !(new_frame && (flush_count != 3'd4))));
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset) begin
