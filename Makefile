@@ -1,0 +1,118 @@
+# ==============================================================================
+# Makefile : tms build from RTL to placement
+# ==============================================================================
+
+NUM_THREADS ?= 8
+KIT_DIR     ?= build/kit
+FLOW_DIR    ?= build/flow
+LOG_DIR     := $(FLOW_DIR)/logs
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+YOSYS    := TMPDIR=/tmp yosys -q
+export NUM_THREADS KIT_DIR FLOW_DIR
+
+.PHONY: all kit synth floorplan place check-floorplan check-floorplan-bad clean FORCE
+all: place
+
+# ------------------------------------------------------------------------------
+# Content-checked stages
+# ------------------------------------------------------------------------------
+# A stage runs when the digest of its inputs differs from the one stored beside
+# its output, whatever the files' dates. The digest is written only after the
+# stage succeeds.
+# $(call stage,NAME,INPUT FILES,OUTPUT,COMMAND)
+define stage
+	@mkdir -p $(FLOW_DIR) $(LOG_DIR)
+	@digest=$$( { md5sum $(2); echo '$(4)'; } | md5sum | cut -c1-32 ); \
+	if [ -f $(3) ] && [ -f $(3).md5 ] && [ "$$digest" = "$$(cat $(3).md5)" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(3).md5; \
+	    echo "$(1): running, log in $(LOG_DIR)/$(1).log"; \
+	    if $(4) > $(LOG_DIR)/$(1).log 2>&1; then \
+	        echo "$$digest" > $(3).md5; \
+	    else \
+	        tail -20 $(LOG_DIR)/$(1).log; echo "$(1): failed"; exit 1; \
+	    fi; \
+	fi
+endef
+
+SETUP := flow/setup.tcl
+
+# ------------------------------------------------------------------------------
+# Kit without SLVT
+# ------------------------------------------------------------------------------
+KIT_STAMP := $(KIT_DIR)/cells.txt
+
+kit: FORCE
+	@mkdir -p $(KIT_DIR)
+	@find -L $(PLATFORM) -type f | sort | xargs md5sum > $(KIT_DIR)/platform.md5
+	$(call stage,kit,flow/kit.tcl $(KIT_DIR)/platform.md5,$(KIT_STAMP),tclsh flow/kit.tcl $(KIT_DIR))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+RTL := design.json $(sort $(wildcard rtl/*.sv rtl/*.svh))
+
+synth: kit
+	$(call stage,synth,flow/synth.tcl $(RTL) $(KIT_STAMP),$(FLOW_DIR)/1_synth.v,$(YOSYS) -l $(LOG_DIR)/synth.yosys.log -c flow/synth.tcl)
+	@cat $(FLOW_DIR)/1_synth_units.rpt
+
+# ------------------------------------------------------------------------------
+# Floorplan: scan flops, outline, RAMs, pins, power grid
+# ------------------------------------------------------------------------------
+scan: synth
+	$(call stage,scan,flow/scan.tcl $(SETUP) $(FLOW_DIR)/1_synth.v $(KIT_STAMP),$(FLOW_DIR)/2_1_scan.odb,$(OPENROAD) flow/scan.tcl)
+
+# OUTLINE ("width height" in um) pins the outline once the RTL is frozen
+CORE_UTILIZATION ?= 0.48
+OUTLINE          ?=
+
+outline: scan
+	$(call stage,outline,flow/floorplan.tcl $(SETUP) $(FLOW_DIR)/2_1_scan.odb,$(FLOW_DIR)/2_2_floorplan.odb,CORE_UTILIZATION=$(CORE_UTILIZATION) OUTLINE="$(OUTLINE)" $(OPENROAD) flow/floorplan.tcl)
+
+macros: outline
+	$(call stage,macros,flow/macros.tcl $(SETUP) $(FLOW_DIR)/2_2_floorplan.odb,$(FLOW_DIR)/2_3_macros.odb,$(OPENROAD) flow/macros.tcl)
+
+pins: macros
+	$(call stage,pins,flow/pins.tcl $(SETUP) $(FLOW_DIR)/2_3_macros.odb,$(FLOW_DIR)/2_4_pins.odb,$(OPENROAD) flow/pins.tcl)
+
+pdn: pins
+	$(call stage,pdn,flow/pdn.tcl $(SETUP) $(FLOW_DIR)/2_4_pins.odb,$(FLOW_DIR)/2_5_pdn.odb,$(OPENROAD) flow/pdn.tcl)
+
+floorplan: pdn
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+FUNC_SDC      := constraints/tms_func.sdc
+PLACE_DENSITY ?= 0.60
+
+place: floorplan
+	$(call stage,place,flow/place.tcl $(SETUP) $(FUNC_SDC) $(FLOW_DIR)/2_5_pdn.odb,$(FLOW_DIR)/3_place.odb,PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/place.tcl)
+	@head -4 $(FLOW_DIR)/3_place.rpt
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------------------
+check-floorplan: place
+	$(OPENROAD) tests/check_floorplan.tcl
+
+# The placed database with three faults applied must fail on each of them
+BROKEN_FLOORPLAN := tests/cases/floorplan_broken.tcl
+
+check-floorplan-bad: place
+	@if CHECK_CASE=$(BROKEN_FLOORPLAN) $(OPENROAD) tests/check_floorplan.tcl > $(LOG_DIR)/check-floorplan-bad.log 2>&1; then \
+	    cat $(LOG_DIR)/check-floorplan-bad.log; echo "check-floorplan-bad: the broken floorplan passed"; exit 1; \
+	fi
+	@grep "^FAIL" $(LOG_DIR)/check-floorplan-bad.log
+	@for topic in rams pins notch; do \
+	    grep -q "^FAIL $$topic:" $(LOG_DIR)/check-floorplan-bad.log || { echo "check-floorplan-bad: no $$topic failure"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: each fault was found"
+
+clean:
+	rm -rf $(FLOW_DIR) $(KIT_DIR)
+
+FORCE:
