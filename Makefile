@@ -112,6 +112,47 @@ check-floorplan-bad: place
 	done
 	@echo "check-floorplan-bad: each fault was found"
 
+# ------------------------------------------------------------------------------
+# Bench, back end and the project's own checks
+# ------------------------------------------------------------------------------
+include tb/sim.mk
+include tests/backend.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# Each step runs whatever the others gave; the last line counts them.
+SIGNOFF_CONFIG := signoff/tms.toml
+CI_STEPS := ci-model ci-function ci-place ci-early ci-floorplan ci-floorplan-bad
+
+.PHONY: ci $(CI_STEPS) model
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "PASS  $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$step"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(NUM_THREADS)
+
+ci-place: place
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb -j $(NUM_THREADS)
+
+ci-floorplan: check-floorplan
+
+ci-floorplan-bad: check-floorplan-bad
+
 clean:
 	rm -rf $(FLOW_DIR) $(KIT_DIR)
 

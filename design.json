@@ -68,8 +68,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/tms_func.sdc",
-      "constraints/tms_shift.sdc"
+      "constraints/tms_func.sdc"
     ]
   },
   "goal": {

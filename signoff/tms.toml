@@ -10,6 +10,14 @@ synth = "build/flow/1_synth.v"
 odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
 
+# Kit without SLVT, written by flow/kit.tcl
+[platform]
+lef = ["build/kit/asap7/lef/asap7_tech_1x_201209.lef",
+       "build/kit/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/kit/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
+gds = ["build/kit/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
+       "build/kit/asap7/gds/asap7sc7p5t_28_L_220121a.gds"]
+
 # Modes
 [[mode]]
 name = "func"
