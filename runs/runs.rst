@@ -1,0 +1,19 @@
+===========
+Run table
+===========
+
+Each run that decided something is listed in the following table with the
+stage it reached and its figures. Timing is at SS in the func mode. A dash
+means that the stage did not give the figure.
+
+====  =============  =========  ========  ========  =========  ========  =====  ==========  ====================
+Run   RTL, SEARCH_X  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (µm²)  Record
+====  =============  =========  ========  ========  =========  ========  =====  ==========  ====================
+r01   93d253d, 4     synthesis  −         −         −          −         −      6,671.7     r01_trial_synthesis
+r01   93d253d, 8     synthesis  −         −         −          −         −      8,846.5     r01_trial_synthesis
+r01   ba61a79, 4     synthesis  −         −         −          −         −      6,327.0     r01_trial_synthesis
+r01   ba61a79, 6     synthesis  −         −         −          −         −      7,387.5     r01_trial_synthesis
+r02   93d253d, 6     placement  −249.1    −62,397   −6.7       −         −      −           r02_placement
+r02   ffb87d2, 4     placement  −159.7    −29,405   −6.7       −         −      −           r02_placement
+r02   dcf00cc, 4     placement  +27.75    0         −6.69      −         −      7,901.5     r02_placement
+====  =============  =========  ========  ========  =========  ========  =====  ==========  ====================
