@@ -49,8 +49,15 @@ counted complete, pixels are accepted and dropped until one with ``tuser[0]``
 high arrives. A pixel with ``tuser[0]`` high inside a frame is an ordinary
 pixel of that frame.
 
-The source must leave at least 16 cycles after the last pixel of a line before
-the first pixel of the next one. Pixels of a line may have gaps. Section 3 of
+The source must leave at least 16 idle cycles after the last pixel of a line
+before the first pixel of the next one. Pixels of a line may have gaps. A
+source that sends lines closer together is held off by ``tready`` once the
+five beats of the input register and buffer are full.
+
+A start of frame that follows a configuration beat in the very next cycle,
+during the flush of a frame of the same width, waits one cycle more, because
+the width comparison sees the new register a cycle late. A compliant source
+leaves the line gap after a packet and never meets this. Section 3 of
 the specification gives the rules by which a line may start.
 
 2.2 Configuration packets

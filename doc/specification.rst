@@ -140,8 +140,29 @@ during input lines 4·b + 4 to 4·b + 6.
 Output pixel (x, y) therefore leaves exactly 3·L + D cycles after input pixel
 (x, y) was transferred, where L is the line period and D is a constant. D is
 set by the first pixel of a block, whose vector is ready only after the last
-column of the block has been searched. D is measured by the testbench and
-recorded in the run records. It must not exceed 48 cycles.
+column of the block has been searched. It must not exceed 48 cycles.
+
+The parts of D are given in the following table. The testbench measures the
+sum in its workload run, which gives a latency of 472 cycles at L = 144 and
+so D = 40 (commit dcf00cc).
+
+======================================================  ======
+Step                                                    Cycles
+======================================================  ======
+Input register, buffer and line admission               5
+Compensation stream behind its input pixel              18
+Window alignment and the two select stages              3
+Sobel magnitudes                                        3
+Curve argument, segment, interpolation, recursion       8
+Blend multiply, rounding and output register            3
+D                                                       40
+======================================================  ======
+
+The compensation stream runs 18 cycles behind the input, because the vector
+of block bx leaves the search (4 cycles) and the winner (3 cycles) 16 cycles
+after column 8·bx arrives, and the reference window must be filled with
+``SEARCH_X`` + 1 columns ahead of the first column. The same delay serves
+every ``SEARCH_X`` up to 8.
 
 3.2 Advance
 -----------
@@ -162,7 +183,9 @@ stalled.
 --------------------------
 
 A line starts no earlier than 16 cycles after the last pixel of the previous
-line. A 4K60 line leaves about 2,450 idle cycles at 850 MHz. A line of a
+line was taken. A 4K60 line leaves about 2,450 idle cycles at 850 MHz. The
+input register and a four-entry buffer hold up to five beats ahead of the
+line start. A line of a
 filtered frame at y ≥ 3 starts only when reference lines 0 to min(y + 1, H − 1)
 of its reference frame are complete. When a line may not start, the block
 holds it in its input buffer, and ``s_axis_luma_tready`` falls once that buffer
@@ -345,7 +368,9 @@ Ports                                Edge
 ===================================  ==============================
 
 The power grid has M1 and M2 rails, M5 and M6 straps over logic and macros,
-and M8 and M9 straps, with the supply pins of the block on M9. Signals are
+M7 straps of 0.544 µm every 21.6 µm, and M8 and M9 straps, with the supply
+pins of the block on M9. The M7 straps are needed because the grid generator
+cannot join M6 to M8 through a layer that carries no strap. Signals are
 routed on M1 to M7 only. The clock enters at the middle of the south edge.
 
 7. Timing budgets
