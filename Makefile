@@ -116,7 +116,7 @@ check-floorplan-bad: place
 # Bench, back end and the project's own checks
 # ------------------------------------------------------------------------------
 include tb/sim.mk
-include tests/backend.mk
+-include tests/backend.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
