@@ -40,9 +40,3 @@ name = "fakeram7_2048x39"
 
 [[macro]]
 name = "fakeram7_256x32"
-
-# Coverage exceptions
-[[coverage.exclude]]
-module = "tms_sequencer"
-text = ["end else if (flush_timer != TIMER_MAX) begin"]
-reason = "flush_timer restarts at 1 whenever period is loaded and ticks when it equals period, and period is at most TIMER_MAX, so the flush timer never saturates"
