@@ -63,15 +63,30 @@ module tms #(
   logic advance;
   logic advance_rings;
   logic search_active;
-  logic clock_pipe;
-  logic clock_search;
+  // Clock gates
+  // The pipeline gate is built once for each unit, so that every gate drives
+  // one unit's registers from beside them and the tree balances the gates
+  // against the ungated registers. They share the enable.
+  localparam int PIPE_GATES = 6;
 
-  tms_clock_gate u_gate_pipe (
-    .clock       (clk),
-    .enable      (advance | core_reset[0]),
-    .test_enable (scan_en),
-    .gated_clock (clock_pipe)
-  );
+  localparam int GATE_INPUT      = 0;
+  localparam int GATE_REF_RING   = 1;
+  localparam int GATE_WINNER     = 2;
+  localparam int GATE_COMPENSATE = 3;
+  localparam int GATE_GRADIENT   = 4;
+  localparam int GATE_ALIAS      = 5;
+
+  logic [PIPE_GATES-1:0] clock_pipe;
+  logic                  clock_search;
+
+  for (genvar i = 0; i < PIPE_GATES; i++) begin : g_gate_pipe
+    tms_clock_gate u_gate (
+      .clock       (clk),
+      .enable      (advance | core_reset[0]),
+      .test_enable (scan_en),
+      .gated_clock (clock_pipe[i])
+    );
+  end
 
   tms_clock_gate u_gate_search (
     .clock       (clk),
@@ -280,7 +295,7 @@ module tms #(
   logic       block_last;
   logic [8:0] block;
 
-  always_ff @(posedge clock_pipe) begin
+  always_ff @(posedge clock_pipe[GATE_INPUT]) begin
     pixel_valid <= take & ~core_reset[2];
     pixel <= head_data;
     pixel_first <= take_first;
@@ -330,7 +345,7 @@ module tms #(
 
   tms_cur_ring #(.WRITE_DELAY(WRITE_DELAY)) u_cur_ring (
     .clock               (clk),
-    .clock_pipe          (clock_pipe),
+    .clock_pipe          (clock_pipe[GATE_INPUT]),
     .reset               (core_reset[2]),
     .advance             (advance_rings),
     .phase               (phase),
@@ -361,7 +376,7 @@ module tms #(
 
   tms_ref_ring u_ref_ring (
     .clock                 (clk),
-    .clock_pipe            (clock_pipe),
+    .clock_pipe            (clock_pipe[GATE_REF_RING]),
     .reset                 (core_reset[2]),
     .advance               (advance_rings),
     .phase                 (phase),
@@ -427,7 +442,7 @@ module tms #(
     .SEARCH_X  (SEARCH_X),
     .TAG_WIDTH (9)
   ) u_winner (
-    .clk          (clock_pipe),
+    .clk          (clock_pipe[GATE_WINNER]),
     .reset        (core_reset[2]),
     .cost_valid   (cost_valid),
     .cost         (cost),
@@ -474,7 +489,7 @@ module tms #(
   logic       column;
   logic [3:0] column_tag;
 
-  always_ff @(posedge clock_pipe) begin
+  always_ff @(posedge clock_pipe[GATE_COMPENSATE]) begin
     ref_feed <= compensate_pop & ~core_reset[3];
     ref_feed_first <= compensate_feed_first;
     cur_feed <= gradient_pop & ~core_reset[3];
@@ -493,7 +508,7 @@ module tms #(
     .SEARCH_X  (SEARCH_X),
     .TAG_WIDTH (4)
   ) u_compensate (
-    .clk            (clock_pipe),
+    .clk            (clock_pipe[GATE_COMPENSATE]),
     .reset          (core_reset[3]),
     .ref_feed       (ref_feed),
     .ref_feed_first (ref_feed_first),
@@ -526,7 +541,7 @@ module tms #(
   logic        gradient_comp_tag;
 
   tms_sobel #(.TAG_WIDTH(39)) u_sobel_cur (
-    .clk       (clock_pipe),
+    .clk       (clock_pipe[GATE_GRADIENT]),
     .reset     (core_reset[3]),
     .valid     (compensated_valid),
     .window    (cur3x3),
@@ -537,7 +552,7 @@ module tms #(
   );
 
   tms_sobel #(.TAG_WIDTH(1)) u_sobel_comp (
-    .clk       (clock_pipe),
+    .clk       (clock_pipe[GATE_GRADIENT]),
     .reset     (core_reset[3]),
     .valid     (compensated_valid),
     .window    (comp3x3),
@@ -554,7 +569,7 @@ module tms #(
   logic [2:0] weight_tag;
 
   tms_alias #(.TAG_WIDTH(3)) u_alias (
-    .clk        (clock_pipe),
+    .clk        (clock_pipe[GATE_ALIAS]),
     .reset      (core_reset[3]),
     .valid      (gradient_cur_valid),
     .line_first (gradient_cur_tag[37]),
@@ -581,7 +596,7 @@ module tms #(
   logic [1:0] blend_tag;
 
   tms_blend #(.TAG_WIDTH(2)) u_blend (
-    .clk       (clock_pipe),
+    .clk       (clock_pipe[GATE_ALIAS]),
     .reset     (core_reset[3]),
     .valid     (weight_valid),
     .pass      (weight_tag[0]),
