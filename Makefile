@@ -117,6 +117,7 @@ check-floorplan-bad: place
 # ------------------------------------------------------------------------------
 include tb/sim.mk
 -include tests/backend.mk
+include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

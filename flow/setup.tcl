@@ -28,7 +28,9 @@ proc read_corner_liberty {corner} {
     suppress_message STA 1212
     foreach vt {RVT LVT} {
         foreach group {INVBUF SIMPLE AO OA SEQ} {
-            foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
+            # The kit ships a second FF SIMPLE_RVT view (250407) under the same
+            # library name; the views of 2021 and 2022 are the set in use.
+            foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2\[12\]*.lib*] {
                 read_liberty $lib
             }
         }
