@@ -154,6 +154,27 @@ ci-floorplan: check-floorplan
 
 ci-floorplan-bad: check-floorplan-bad
 
+# ------------------------------------------------------------------------------
+# Sign-off: every stage to GDS, the views, signoff and the project's checks
+# ------------------------------------------------------------------------------
+SIGNOFF_STEPS := signoff-run check-floorplan check-extras check-extras-bad
+
+.PHONY: signoff signoff-run
+signoff: finish views
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "PASS  $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$step"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: finish
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS)
+
 clean:
 	rm -rf $(FLOW_DIR) $(KIT_DIR)
 
