@@ -92,7 +92,7 @@ module tms_luma_out (
   always_ff @(posedge clock) begin
     if (port_reset) begin
       output_beat <= 12'd0;
-    end else if (m_axis_luma_tready | ~m_axis_luma_tvalid) begin
+    end else if ((m_axis_luma_tready | ~m_axis_luma_tvalid) & (spare_valid | pop)) begin
       output_beat <= spare_valid ? spare_beat : head;
     end
   end

@@ -53,6 +53,17 @@ module tms_read_stream #(
   assign read_request = advance & phase_hit & ~restart & ~issued_all & ((words_owned != 2'd3) | word_done);
   assign read_address = issue_word;
 
+  // Read of the previous cycle
+  logic request_q;
+
+  always_ff @(posedge clock) begin
+    if (reset | (advance & restart)) begin
+      request_q <= 1'b0;
+    end else begin
+      request_q <= read_request;
+    end
+  end
+
   // Landing three cycles after the read: input register, macro, capture
   always_ff @(posedge clock) begin
     if (reset | (advance & restart)) begin
@@ -94,9 +105,14 @@ module tms_read_stream #(
       words_owned <= 2'd0;
       words_landed <= 2'd0;
     end else begin
-      if (read_request) begin
+      // Address counters step a cycle after their read, which is early
+      // enough, because reads of one stream are three advanced cycles apart.
+      if (request_q) begin
         issue_word <= issue_word + 11'd1;
         issue_pixel <= issue_pixel + 12'd3;
+      end
+
+      if (read_request) begin
         issued_all <= issued_next;
       end
 
