@@ -116,7 +116,7 @@ check-floorplan-bad: place
 # Bench, back end and the project's own checks
 # ------------------------------------------------------------------------------
 include tb/sim.mk
--include tests/backend.mk
+include tests/backend.mk
 include flow/views.mk
 
 # ------------------------------------------------------------------------------
@@ -176,6 +176,6 @@ signoff-run: finish
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS)
 
 clean:
-	rm -rf $(FLOW_DIR) $(KIT_DIR)
+	rm -rf $(FLOW_DIR) $(KIT_DIR) build/tests build/views
 
 FORCE:

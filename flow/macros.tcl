@@ -91,10 +91,13 @@ set notch_core_bottom [expr {$notch_core_bottom / double($dbu)}]
 set vector_master [[lindex $vector_rams 0] getMaster]
 set vector_width  [expr {[$vector_master getWidth] / double($dbu)}]
 set vector_height [expr {[$vector_master getHeight] / double($dbu)}]
+# The two stand 2.16 um (eight rows) apart: abutted, the router ran the
+# lowest read-data pin of the upper RAM against the lower one's M4 metal.
+set vector_gap 2.16
 set y [expr {$notch_core_bottom - $vector_height}]
 foreach inst $vector_rams {
     place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $vector_width}] $y] -orientation R0
-    set y [expr {$y - $vector_height}]
+    set y [expr {$y - $vector_height - $vector_gap}]
 }
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,134 @@
+# ==============================================================================
+# eco.tcl : timing repair on the routed database
+# ==============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+set input  [setting ECO_INPUT 5_route]
+set spef   $flow_dir/$input.spef
+set report $flow_dir/5_eco.rpt
+
+# Extraction runs in a session of its own, because it drops the router's patches
+# from the database that it reads.
+if {[setting ECO_STEP ""] eq "extract"} {
+    load_stage $input
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    exit
+}
+exec env ECO_STEP=extract openroad -no_init -exit -threads [setting NUM_THREADS 8] [info script] >@ stdout 2>@ stderr
+
+open_stage $input
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+set hold_margin [setting HOLD_MARGIN_PS 10]
+
+proc slack_line {stage} {
+    set line "eco: $stage"
+    foreach corner {slow fast} {
+        append line [format "  %s setup %.1f tns %.1f hold %.1f" $corner \
+            [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $corner min]}]]
+    }
+    return $line
+}
+
+set handle [open $report w]
+puts $handle [slack_line "routed"]
+close $handle
+puts [slack_line "routed"]
+
+set clean 1
+foreach {corner side} {slow max slow min fast min} {
+    if {[sta::worst_slack_scene $corner $side] < 0} {
+        set clean 0
+    }
+}
+if {$clean} {
+    puts "eco: no path to repair"
+    exec echo "eco: no path to repair" >> $report
+    save_stage 5_eco
+    exit
+}
+
+# Cells as routed
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Repair
+# On a routed database the repair crashes in the router's callbacks unless global
+# routing is live, and global routes built over the old wires left a net open
+# (RSZ-0074). Every signal wire is therefore dropped and routed again from fresh
+# global routes, which keeps the placement and costs one full detailed route.
+remove_fillers
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50
+global_route -start_incremental
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+repair_timing -setup -repair_tns [setting REPAIR_TNS_PERCENT 50]
+unset_dont_use {HB*}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set_dont_use $dont_use_cells
+
+# Only new and resized cells move: the rest is locked while they are legalised
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend touched $inst
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend touched $inst
+    } elseif {![$inst isFixed]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+}
+
+# Nets whose pins changed or moved
+set rerouted {}
+foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set rerouted [$net getName] 1
+        }
+    }
+}
+global_route -end_incremental -congestion_report_file $flow_dir/5_eco_congestion.rpt
+detailed_route -output_drc $flow_dir/5_eco_drc.rpt -verbose 1
+
+set violations 0
+if {[file exists $flow_dir/5_eco_drc.rpt]} {
+    set handle [open $flow_dir/5_eco_drc.rpt r]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+}
+set handle [open $report a]
+puts $handle "eco: [llength $touched] cells added or resized on [dict size $rerouted] nets, $violations detailed-route violations"
+puts $handle [slack_line "repaired, extracted parasitics with the changed nets from global routes"]
+close $handle
+exec cat $report >@ stdout
+
+save_stage 5_eco

@@ -1,0 +1,137 @@
+# ==============================================================================
+# backend.mk : clock tree to GDS, and the checks that signoff leaves out
+# ==============================================================================
+# Included by the Makefile after its stage macro and placement targets.
+
+TEST_DIR   ?= build/tests
+PYTHON_EXE ?= python3
+SHIFT_SDC  := constraints/tms_shift.sdc
+BACKEND    := $(SETUP) flow/corners.tcl
+
+.PHONY: stitch cts route finish eco backend \
+        scan-shift scan-shift-bad reset-x reset-x-bad \
+        check-slvt check-slvt-bad check-clock-slew check-clock-slew-bad \
+        check-extras check-extras-bad
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+stitch: place
+	$(call stage,stitch,flow/stitch.tcl $(BACKEND) $(FUNC_SDC) $(FLOW_DIR)/3_place.odb,$(FLOW_DIR)/3_scan.odb,$(OPENROAD) flow/stitch.tcl)
+
+cts: stitch
+	$(call stage,cts,flow/cts.tcl $(BACKEND) $(FUNC_SDC) $(FLOW_DIR)/3_scan.odb,$(FLOW_DIR)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
+	@sed -n '/^hold buffers/,$$p' $(FLOW_DIR)/4_cts.rpt | grep -v '^ *$$' | head -20
+
+route: cts
+	$(call stage,route,flow/route.tcl $(BACKEND) $(FUNC_SDC) $(FLOW_DIR)/4_cts.odb,$(FLOW_DIR)/5_route.odb,$(OPENROAD) flow/route.tcl)
+	@grep '^route:\|^detailed-route' $(FLOW_DIR)/5_route.rpt
+
+# The ECO repairs the routed block on its extracted parasitics, and finish
+# writes the final views from its database.
+eco: route
+	$(call stage,eco,flow/eco.tcl $(BACKEND) $(FUNC_SDC) $(FLOW_DIR)/5_route.odb,$(FLOW_DIR)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
+	@grep '^eco:' $(FLOW_DIR)/5_eco.rpt
+
+finish: eco
+	$(call stage,finish,flow/finish.tcl flow/stream_gds.py flow/layout_image.py $(SETUP) $(FLOW_DIR)/5_eco.odb,$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl)
+
+backend: finish
+
+# ------------------------------------------------------------------------------
+# Netlist simulation
+# ------------------------------------------------------------------------------
+SIM_CELL_LIBS = $(foreach vt,RVT LVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
+                  $(KIT_DIR)/asap7/lib/NLDM/asap7sc7p5t_$(group)))
+SIM_MODELS = $(TEST_DIR)/cells.v tests/sim/asap7_icg.v \
+             tb/models/fakeram7_2048x39.v tb/models/fakeram7_256x32.v
+IVERILOG   = iverilog -g2012 -Wno-timescale -I$(TEST_DIR)
+
+# Cell models from Liberty; the clock gates' state tables come from tests/sim
+$(TEST_DIR)/cells.v: $(KIT_STAMP)
+	@mkdir -p $(TEST_DIR)
+	@for lib in $(SIM_CELL_LIBS); do \
+	    case $$lib in *.gz) gzip -dc $$lib > $(TEST_DIR)/$$(basename $$lib .gz);; *) cp $$lib $(TEST_DIR)/;; esac; \
+	done
+	$(YOSYS) -p "$(foreach lib,$(SIM_CELL_LIBS),read_liberty -ignore_miss_func $(TEST_DIR)/$(notdir $(lib:.gz=));) write_verilog -noattr $@"
+	@rm -f $(TEST_DIR)/asap7sc7p5t_*.lib
+
+$(TEST_DIR)/ports.svh: $(FLOW_DIR)/6_final.v tests/sim/netlist_tools.py
+	@mkdir -p $(TEST_DIR)
+	$(PYTHON_EXE) tests/sim/netlist_tools.py ports $< $@
+
+$(TEST_DIR)/chains.svh: $(FLOW_DIR)/6_final.v $(FLOW_DIR)/3_scan_chains.rpt tests/sim/netlist_tools.py
+	@mkdir -p $(TEST_DIR)
+	$(PYTHON_EXE) tests/sim/netlist_tools.py chains $(FLOW_DIR)/3_scan_chains.rpt $< $@
+
+SCAN_INPUTS = tests/scan_shift/scan_shift_tb.sv $(SIM_MODELS) $(TEST_DIR)/ports.svh $(TEST_DIR)/chains.svh
+RESET_INPUTS = tests/reset_x/reset_x_tb.sv $(SIM_MODELS) $(TEST_DIR)/ports.svh
+
+# $(call netlist_run,NAME,BENCH TOP,BENCH FILE,NETLIST,PASS WORD)
+define netlist_run
+	$(IVERILOG) -s $(2) -o $(TEST_DIR)/$(1).vvp $(3) $(4) $(SIM_MODELS) > $(TEST_DIR)/$(1).log 2>&1 \
+	    || { tail -20 $(TEST_DIR)/$(1).log; exit 1; }
+	vvp -n $(TEST_DIR)/$(1).vvp >> $(TEST_DIR)/$(1).log 2>&1 || true
+endef
+
+scan-shift: $(SCAN_INPUTS) $(FLOW_DIR)/6_final.v
+	$(call netlist_run,scan_shift,scan_shift_tb,tests/scan_shift/scan_shift_tb.sv,$(FLOW_DIR)/6_final.v)
+	@grep -v '^warning' $(TEST_DIR)/scan_shift.log | tail -12
+	@grep -q '^SCAN PASS' $(TEST_DIR)/scan_shift.log
+
+# One chain cut at its input in a copy of the netlist must fail
+scan-shift-bad: $(SCAN_INPUTS) $(FLOW_DIR)/6_final.v
+	$(PYTHON_EXE) tests/sim/netlist_tools.py break-chain $(FLOW_DIR)/6_final.v $(TEST_DIR)/broken_chain.v 5
+	$(call netlist_run,scan_shift_bad,scan_shift_tb,tests/scan_shift/scan_shift_tb.sv,$(TEST_DIR)/broken_chain.v)
+	@grep -v '^warning' $(TEST_DIR)/scan_shift_bad.log | tail -6
+	@grep -q '^SCAN FAIL' $(TEST_DIR)/scan_shift_bad.log && grep -q 'chain 5 ' $(TEST_DIR)/scan_shift_bad.log \
+	    || { echo "scan-shift-bad: the cut chain was not found"; exit 1; }
+
+reset-x: $(RESET_INPUTS) $(FLOW_DIR)/6_final.v
+	$(call netlist_run,reset_x,reset_x_tb,tests/reset_x/reset_x_tb.sv,$(FLOW_DIR)/6_final.v)
+	@grep -v '^warning' $(TEST_DIR)/reset_x.log | tail -12
+	@grep -q '^RESET_X PASS' $(TEST_DIR)/reset_x.log
+
+# The ready register of the luma input without its reset must fail
+reset-x-bad: $(RESET_INPUTS) $(FLOW_DIR)/6_final.v
+	$(PYTHON_EXE) tests/sim/netlist_tools.py drop-reset $(FLOW_DIR)/6_final.v $(TEST_DIR)/no_reset.v s_axis_luma_tready
+	$(call netlist_run,reset_x_bad,reset_x_tb,tests/reset_x/reset_x_tb.sv,$(TEST_DIR)/no_reset.v)
+	@grep -v '^warning' $(TEST_DIR)/reset_x_bad.log | tail -6
+	@grep -q '^RESET_X FAIL' $(TEST_DIR)/reset_x_bad.log \
+	    || { echo "reset-x-bad: the missing reset was not found"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# SLVT and clock slew on the final layout
+# ------------------------------------------------------------------------------
+check-slvt: $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds
+	$(PYTHON_EXE) tests/check_slvt.py $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds
+
+check-slvt-bad:
+	@mkdir -p $(TEST_DIR)
+	$(PYTHON_EXE) tests/check_slvt.py layout-case tests/cases/slvt/layout_cells.txt $(TEST_DIR)/slvt_case.gds
+	@if $(PYTHON_EXE) tests/check_slvt.py tests/cases/slvt/netlist.v $(FLOW_DIR)/6_final.gds; then \
+	    echo "check-slvt-bad: an SLVT netlist passed"; exit 1; fi
+	@if $(PYTHON_EXE) tests/check_slvt.py $(FLOW_DIR)/6_final.v $(TEST_DIR)/slvt_case.gds; then \
+	    echo "check-slvt-bad: an SLVT layout passed"; exit 1; fi
+	@echo "check-slvt-bad: both SLVT cases failed"
+
+check-clock-slew: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(TEST_DIR)
+	MODE=func MODE_SDC=$(FUNC_SDC) SPEF=$(TEST_DIR)/6_final.spef $(OPENROAD) tests/check_clock_slew.tcl > $(TEST_DIR)/clock_slew_func.log 2>&1 \
+	    || { grep 'clock_slew\|CLOCK SLEW\|Error' $(TEST_DIR)/clock_slew_func.log; exit 1; }
+	MODE=shift MODE_SDC=$(SHIFT_SDC) SPEF=$(TEST_DIR)/6_final.spef $(OPENROAD) tests/check_clock_slew.tcl > $(TEST_DIR)/clock_slew_shift.log 2>&1 \
+	    || { grep 'clock_slew\|CLOCK SLEW\|Error' $(TEST_DIR)/clock_slew_shift.log; exit 1; }
+	@grep -h 'clock_slew\|CLOCK SLEW' $(TEST_DIR)/clock_slew_func.log $(TEST_DIR)/clock_slew_shift.log
+
+# A weak clock leaf buffer must fail
+check-clock-slew-bad: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(TEST_DIR)
+	@if MODE=func MODE_SDC=$(FUNC_SDC) SPEF=$(TEST_DIR)/6_final.spef CASE=tests/cases/clock_slew/weak_leaf.tcl \
+	    $(OPENROAD) tests/check_clock_slew.tcl > $(TEST_DIR)/clock_slew_bad.log 2>&1; then \
+	    grep 'clock_slew\|CLOCK SLEW' $(TEST_DIR)/clock_slew_bad.log; echo "check-clock-slew-bad: the weak leaf passed"; exit 1; fi
+	@grep 'weak_leaf\|CLOCK SLEW' $(TEST_DIR)/clock_slew_bad.log
+	@grep -q '^CLOCK SLEW FAIL' $(TEST_DIR)/clock_slew_bad.log || { tail -20 $(TEST_DIR)/clock_slew_bad.log; exit 1; }
+
+check-extras: scan-shift reset-x check-slvt check-clock-slew
+check-extras-bad: scan-shift-bad reset-x-bad check-slvt-bad check-clock-slew-bad
