@@ -147,7 +147,7 @@ yosys flatten
 yosys opt_clean -purge
 yosys setundef -zero
 yosys hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
-yosys splitnets -ports
+yosys splitnets
 yosys insbuf -buf BUFx2_ASAP7_75t_R A Y
 yosys opt_clean -purge
 yosys check

@@ -34,6 +34,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
 
+# Inputs the design does not read
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_ref_tlast"]
+reason = "reference lines are counted with the configured width, so the end-of-line flag carries nothing the block needs"
+
 # Kit macros
 [[macro]]
 name = "fakeram7_2048x39"
