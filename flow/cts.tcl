@@ -6,7 +6,9 @@ source [file join [file dirname [info script]] corners.tcl]
 open_stage [setting CTS_INPUT 3_scan]
 read_constraints
 set block [ord::get_db_block]
-set hold_margin [setting HOLD_MARGIN_PS 10]
+# The first routed block missed hold at FF by 17 ps on the RAM write data, one
+# register from the macro, so the margin covers routing's change.
+set hold_margin [setting HOLD_MARGIN_PS 25]
 
 # Clock wires are estimated on M5, where the tree is routed
 set_wire_rc -clock -layer M5

@@ -29,8 +29,10 @@ save_stage 3_1_global
 estimate_parasitics -placement
 
 # The repair tools skip a net held by case analysis, so scan_en is freed while
-# repair_design builds its buffer tree to every SE pin, and then held again.
+# the ports get their buffers and repair_design builds its tree to every SE
+# pin, and then held again.
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
