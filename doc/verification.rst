@@ -1,0 +1,86 @@
+==============================
+Harlech-TMS verification
+==============================
+
+1. Model and cases
+==================
+
+``model/tms_model.py`` is a bit-accurate stream model written from the
+specification. It turns the luma and reference beat streams into the output
+beat stream, with the configuration packets, the framing rules, the search
+with its rank order, the border replication, the gradients, the alias curve,
+the recursion and the blend. ``model/test_model.py`` holds its self-tests,
+which run under pytest. ``model/make_cases.py`` writes every test case under
+``tests/cases`` from fixed seeds, for the ``SEARCH_X`` of ``rtl/tms.sv``.
+
+2. Testbench runs
+=================
+
+The self-checking testbench ``tb/tms_tb.sv`` compares every output beat with
+the model's, checks the AXI4-Stream rules on every port and the reset cycles
+of the interface specification, and measures the latency of every pixel. Its
+runs are listed in the following table.
+
+======================  ==================================================================
+Run                     Content
+======================  ==================================================================
+``workload``            Four frames of 128 x 16, the first pass-through, the rest closed
+                        loop, minimum line gap; prints the throughput and latency figures
+``widths``              Frames 64, 4,096 and 64 pixels wide back to back
+``backpressure``        Random output back-pressure with single-cycle drops, a late and
+                        stalling reference stream
+``config``              Back-to-back frames whose configuration differs, a packet inside
+                        a line and one during the flush
+``reset``               Reset in mid-line, cycle checks at entry and exit, a beat in the
+                        first possible cycle, then a fresh stream
+``reset_bp``            Reset of minimum length under output back-pressure
+``gap``                 Lines offered with no gap
+``borders``             Constant frames, edge patterns, ties, settling at k = 4 and 7
+``misframe``            Beats before the start of frame, start of frame inside a frame,
+                        wrong ``tlast``, a reference frame that ends early
+``stalls``              Random gaps inside lines and a stalling reference
+======================  ==================================================================
+
+The workload run gives 1.0 pixel a cycle and a latency of 472 cycles for every
+pixel at a line period of 144, so D = 40 (commit dcf00cc).
+
+3. Coverage and mutants
+=======================
+
+``signoff run signoff/tms.toml --only coverage,mutants`` measures line and
+branch coverage of all runs and draws 30 mutants over all modules and 20 in
+control logic. At the RTL of commit dcf00cc, in a ``make ci`` run from a
+clean clone, coverage was 100% of 912 lines and 99.7% of 394 branches, and
+the benches caught 28 of 30 mutants over all modules and 15 of 20 in control
+logic. The one branch left uncovered is the arm of
+``rtl/tms_sequencer.sv`` line 208 that no run reaches. The surviving mutants
+were read one by one. None changes a value that the ports show for any legal
+input, as the following table explains, so none has a test that could catch
+it. They stay listed here as the benches' known blind spots.
+
+==========================================================  ===============================================
+Survivor                                                    Why no test can show it
+==========================================================  ===============================================
+Vector RAM read capture stuck after writes                  The held word is read only at its own landing
+                                                            cycle, after its own read
+Reference search stream ``issued_all`` stuck at 0           Only extra reads past the end of the line,
+                                                            never used
+Vector store ``~restart`` stuck at 1 in the search push     The extra entry is overwritten before it is read
+Reference RAM enable stuck at 1                             Reads while idle, which no stream takes
+Current search stream pixel count bit 10 stuck at 0         Only extra reads past the end of lines over
+                                                            1,024 pixels
+Read stream primed hold stuck at 0                          Moves a search-line start by a few cycles, which
+                                                            the admission rules allow
+``~in_line`` stuck at 1 in the line start                   Redundant with the gap condition
+==========================================================  ===============================================
+
+4. Checks of the project's own
+==============================
+
+``signoff`` makes every sign-off check. The project's own scripts cover only
+what it does not: the scan shift simulation of every chain and the four-state
+reset simulation of the final netlist, the clock slew at every clock pin, the
+absence of SLVT cells in the netlist and the GDS, and the floorplan targets
+(``tests/check_floorplan.tcl``: L-shaped utilization, the empty notch, macro
+orientation, pin sides, rows, routing layers and scan enables). Each is seen
+to fail once on a bad input kept under ``tests/cases``.
