@@ -67,13 +67,13 @@ Fixes that followed
 ===================
 
 - Bus ports kept whole in synthesis, ``s_axis_ref_tlast`` listed with its
-  reason (commit after 49d04ff).
+  reason (e3098bb).
 - The output register loads only with a pixel, and the read-stream address
-  counters step on the registered request (commit of the same hour).
-- Every port buffered at placement, and a hold margin of 25 ps.
-- The vector RAMs 2.16 µm apart.
-- One pipeline clock gate for each unit: the tree of this pass had 429 ps of
-  skew between the single gate's 7,000 registers and the ungated ones.
+  counters step on the registered request (0946162).
+- Every port buffered at placement, and a hold margin of 25 ps (6b963cf).
+- The vector RAMs 2.16 µm apart (49d04ff).
+- One pipeline clock gate for each unit (9d0bb76): a tree built on the single
+  gate had 429 ps of skew between its 7,000 registers and the ungated ones.
 
 Figures
 =======
