@@ -26,7 +26,11 @@ read_constraints
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
-set hold_margin [setting HOLD_MARGIN_PS 10]
+
+# The repairs here are judged as sign-off judges them, with scan_en tied low.
+# The SI paths keep their hold check in that mode.
+set_case_analysis 0 [get_ports scan_en]
+set hold_margin [setting HOLD_MARGIN_PS 25]
 
 proc slack_line {stage} {
     set line "eco: $stage"
@@ -81,6 +85,73 @@ global_route -start_incremental
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
+# Port buffers
+# Timing repair removed some of the buffers that placement put on the ports,
+# and sign-off wants one at every port that switches. They are added again
+# and kept out of later repair.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_en]
+set port_buffers {}
+foreach net [$block getNets] {
+    if {[llength [$net getBTerms]] == 0} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_buffers [[$iterm getInst] getName]
+        }
+    }
+}
+if {[llength $port_buffers]} {
+    set_dont_touch [get_cells $port_buffers]
+}
+puts "eco: [llength $port_buffers] port buffers kept"
+
+# Slew and capacitance, after the cloned gates of earlier repair
+repair_design
+
+# Clock leaves
+# Sign-off holds register clock pins to 60 ps at the typical corner. A leaf
+# driver whose register pins exceed 72 ps at the slow corner takes the next
+# drive strength, which keeps them under the typical bar.
+set upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+            BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
+            BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+            ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
+            ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+set slow_scene [list [sta::find_scene slow]]
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set worst [expr {max($worst, [$vertex slew_scenes_string $edge $slow_scene max 0 3])}]
+        }
+    }
+    if {$worst > 72.0} {
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set leaf_drivers [[$iterm getInst] getName] 1
+            }
+        }
+    }
+}
+set upsized 0
+foreach name [dict keys $leaf_drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $upsize $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
+        incr upsized
+    }
+}
+puts "eco: [dict size $leaf_drivers] clock leaf drivers over 72 ps at SS, $upsized upsized"
+
 repair_timing -setup -repair_tns [setting REPAIR_TNS_PERCENT 50]
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
