@@ -87,26 +87,60 @@ foreach corner {slow fast} {
 }
 # Port buffers
 # Timing repair removed some of the buffers that placement put on the ports,
-# and sign-off wants one at every port that switches. They are added again
-# and kept out of later repair.
-unset_case_analysis [get_ports scan_en]
-buffer_ports -inputs -outputs
-set_case_analysis 0 [get_ports scan_en]
-set port_buffers {}
-foreach net [$block getNets] {
-    if {[llength [$net getBTerms]] == 0} {
+# and sign-off wants one at every port that switches. A port whose net meets
+# anything but one buffer gets a buffer beside it, and every port buffer is
+# kept out of later repair.
+set dbu [$block getDbUnitsPerMicron]
+set port_index 0
+proc port_nets {block} {
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        if {[$net getName] in {clk scan_en}} {
+            continue
+        }
+        lappend nets [list $bterm $net]
+    }
+    return $nets
+}
+proc lone_buffer {net} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        return [[[lindex $iterms 0] getInst] getName]
+    }
+    return ""
+}
+foreach pair [port_nets $block] {
+    lassign $pair bterm net
+    if {[lone_buffer $net] ne ""} {
         continue
     }
-    foreach iterm [$net getITerms] {
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend port_buffers [[$iterm getInst] getName]
-        }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
+        -buffer_name port_buffer_$port_index -net_name port_net_$port_index
+    incr port_index
+}
+set port_buffers {}
+set unbuffered {}
+foreach pair [port_nets $block] {
+    lassign $pair bterm net
+    set buffer [lone_buffer [$bterm getNet]]
+    if {$buffer eq ""} {
+        lappend unbuffered [$bterm getName]
+    } else {
+        lappend port_buffers $buffer
     }
 }
-if {[llength $port_buffers]} {
-    set_dont_touch [get_cells $port_buffers]
+if {[llength $unbuffered]} {
+    error "eco: ports still without a buffer: $unbuffered"
 }
-puts "eco: [llength $port_buffers] port buffers kept"
+set_dont_touch [get_cells $port_buffers]
+puts "eco: $port_index port buffers added, [llength $port_buffers] kept"
 
 # Slew and capacitance, after the cloned gates of earlier repair
 repair_design
