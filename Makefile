@@ -65,9 +65,9 @@ synth: kit
 scan: synth
 	$(call stage,scan,flow/scan.tcl $(SETUP) $(FLOW_DIR)/1_synth.v $(KIT_STAMP),$(FLOW_DIR)/2_1_scan.odb,$(OPENROAD) flow/scan.tcl)
 
-# OUTLINE ("width height" in um) pins the outline once the RTL is frozen
+# The outline is fixed at RTL freeze (specification, section 6)
 CORE_UTILIZATION ?= 0.48
-OUTLINE          ?=
+OUTLINE          ?= 432.864 270.540
 
 outline: scan
 	$(call stage,outline,flow/floorplan.tcl $(SETUP) $(FLOW_DIR)/2_1_scan.odb,$(FLOW_DIR)/2_2_floorplan.odb,CORE_UTILIZATION=$(CORE_UTILIZATION) OUTLINE="$(OUTLINE)" $(OPENROAD) flow/floorplan.tcl)

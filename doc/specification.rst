@@ -20,9 +20,14 @@ up to 4,096 pixels. It is built on the ASAP7 kit with the SLVT cells removed,
 so only RVT and LVT cells are used. The chip instantiates the block twice, once
 per image pipe, and nothing in the block depends on its placement.
 
-The horizontal search range is the parameter ``SEARCH_X``. It is 6 in the
-built design and may be set from 4 to 8. The search has
-(2 · ``SEARCH_X`` + 1) · 3 candidates, which is 39 at 6.
+The horizontal search range is the parameter ``SEARCH_X``, which may be set
+from 4 to 8. The search has (2 · ``SEARCH_X`` + 1) · 3 candidates. The built
+design uses 4, with 27 candidates, because that setting comes nearest the
+planned 48,000 placed cells (run r01).
+
+The RTL is frozen at commit 0946162, together with the outline of section 6.
+Every later RTL change needs a reason from a report, a review or a failing
+test.
 
 2. Function
 ===========
@@ -338,8 +343,31 @@ The outline is an L-shape in a bounding box of aspect ratio 1.6:1. The
 north-east third of its width and height is notched out for the ISP statistics
 block, and no row, cell, wire, via, supply strap, pin or fill lies in the
 notch. The outline is sized from the measured cell and macro area at 48%
-utilization of the L-shaped core. The first estimate is a bounding box of
-426 x 266 µm with a notch of 142 x 89 µm.
+utilization of the L-shaped core, and it was fixed at RTL freeze.
+
+The derivation is given in the following table, from the scan netlist of
+the frozen RTL (flow/floorplan.tcl, run r04). The core is inset by 1.08 µm
+from every edge of the L, the height is rounded up to three rows (0.81 µm)
+and the width to three sites (0.162 µm), so that the notch corner lands on
+the row and site grid. The RAM wall needs (6 · 46.66 + 4) · 1.5 / 1.6 =
+266.2 µm of height, which the area exceeds.
+
+=========================================  ===================
+Quantity                                   Value
+=========================================  ===================
+Standard-cell area after scan swap         7,637.5 µm²
+Macro area (12 line RAMs, 2 vector RAMs)   41,346.0 µm²
+L-shaped core needed at 48%                102,048.9 µm²
+Height from that area                      269.84 µm
+Bounding box, width x height               432.864 x 270.540 µm
+Bounding box area, aspect ratio            117,107 µm², 1.600:1
+Notch, width x height                      144.288 x 90.180 µm
+L-shaped core area                         102,580.4 µm²
+Utilization of the L-shaped core           47.8%
+=========================================  ===================
+
+The outline never grows from here on. ``make`` pins it through the variable
+``OUTLINE`` of the Makefile.
 
 The twelve line RAMs, each 20.33 x 166.6 µm with every pin on one long edge,
 stand upright in one row along the north edge of the west two thirds. They form
