@@ -88,8 +88,9 @@ foreach corner {slow fast} {
 # Port buffers
 # Timing repair removed some of the buffers that placement put on the ports,
 # and sign-off wants one at every port that switches. A port whose net meets
-# anything but one buffer gets a buffer beside it, and every port buffer is
-# kept out of later repair.
+# anything but one buffer gets a buffer beside it, before the repairs and
+# again after them. Kept out of repair by dont_touch, a port buffer made hold
+# repair stop on the scan inputs (RSZ-3009).
 set dbu [$block getDbUnitsPerMicron]
 set port_index 0
 proc port_nets {block} {
@@ -113,34 +114,23 @@ proc lone_buffer {net} {
     }
     return ""
 }
-foreach pair [port_nets $block] {
-    lassign $pair bterm net
-    if {[lone_buffer $net] ne ""} {
-        continue
-    }
-    set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
-        -buffer_name port_buffer_$port_index -net_name port_net_$port_index
-    incr port_index
-}
-set port_buffers {}
-set unbuffered {}
-foreach pair [port_nets $block] {
-    lassign $pair bterm net
-    set buffer [lone_buffer [$bterm getNet]]
-    if {$buffer eq ""} {
-        lappend unbuffered [$bterm getName]
-    } else {
-        lappend port_buffers $buffer
+proc buffer_ports_again {block} {
+    global port_index dbu
+    foreach pair [port_nets $block] {
+        lassign $pair bterm net
+        if {[lone_buffer $net] ne ""} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
+            -buffer_name port_buffer_$port_index -net_name port_net_$port_index
+        incr port_index
     }
 }
-if {[llength $unbuffered]} {
-    error "eco: ports still without a buffer: $unbuffered"
-}
-set_dont_touch [get_cells $port_buffers]
-puts "eco: $port_index port buffers added, [llength $port_buffers] kept"
+buffer_ports_again $block
+puts "eco: $port_index port buffers added before repair"
 
 # Slew and capacitance, after the cloned gates of earlier repair
 repair_design
@@ -190,6 +180,20 @@ repair_timing -setup -repair_tns [setting REPAIR_TNS_PERCENT 50]
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use $dont_use_cells
+
+# Ports whose buffer the repair removed get one again, and none may be left
+buffer_ports_again $block
+set unbuffered {}
+foreach pair [port_nets $block] {
+    lassign $pair bterm net
+    if {[lone_buffer [$bterm getNet]] eq ""} {
+        lappend unbuffered [$bterm getName]
+    }
+}
+if {[llength $unbuffered]} {
+    error "eco: ports still without a buffer: $unbuffered"
+}
+puts "eco: $port_index port buffers added in all"
 
 # Only new and resized cells move: the rest is locked while they are legalised
 set touched {}
