@@ -71,7 +71,8 @@ def chains(report, netlist, out):
 def break_chain(netlist, out, chain):
     """Copy of the netlist whose chain input is tied low where the port enters."""
     text = read(netlist)
-    port = re.escape(f"\\scan_in[{chain}]")
+    # The port bit is a bus member, or an escaped name in older netlists
+    port = rf"(?:\\scan_in\[{chain}\]\s|scan_in\[{chain}\])"
     broken, count = re.subn(rf"\.(\w+)\(\s*{port}\s*\)", r".\1(1'b0)", text, count=1)
     if count != 1:
         sys.exit(f"netlist_tools: scan_in[{chain}] drives no pin")
