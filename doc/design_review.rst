@@ -130,3 +130,24 @@ their plusargs in ``design.json``.
      - The state carries eight fraction bits.
      - Model self-test of settling from both sides at k = 7;
        ``+test=borders``.
+
+2. Status
+=========
+
+The state of each finding's test or run on the frozen RTL is given in the
+following table (run r04 unless named).
+
+=====================  ===================================================================
+Findings               Result
+=====================  ===================================================================
+R1 to R7, R9, S1, S2   The named bench runs pass on the RTL and, in sign-off's gatesim,
+                       on the synthesized and the final netlists; the ring assertions hold
+R6, S3                 Model self-tests of settling at k = 4 and 7 from both sides pass
+R3 (timing)            Setup of the tready path is met at SS (WNS of the block +5.0 ps)
+R8                     Wall in R180 and MX (floorplan check); RAM clock arrivals +0.5 to
+                       +49 ps from the register mean at SS after the tree; the routed
+                       clock slew is over 60 ps at 48 register pins and at leaf-buffer
+                       inputs, which stays open
+R10                    Cell counts by unit at 4, 6 and 8 in run r01
+R11                    Taps pass in the early and whole sign-off runs; no row in the strip
+=====================  ===================================================================

@@ -83,4 +83,11 @@ reset simulation of the final netlist, the clock slew at every clock pin, the
 absence of SLVT cells in the netlist and the GDS, and the floorplan targets
 (``tests/check_floorplan.tcl``: L-shaped utilization, the empty notch, macro
 orientation, pin sides, rows, routing layers and scan enables). Each is seen
-to fail once on a bad input kept under ``tests/cases``.
+to fail once on a bad input kept under ``tests/cases`` (``make
+check-extras-bad`` and ``make check-floorplan-bad``). On the layout of run r04
+the scan shift, the reset run, the SLVT check and the floorplan check pass,
+and the clock-tree slew check fails (``signoff/pending``).
+
+Sign-off's own gate-level runs (gatesim) passed every bench run on the
+synthesized and the final netlists of run r04, from three random starts and
+from all ones.

@@ -16,4 +16,7 @@ r01   ba61a79, 6     synthesis  −         −         −          −        
 r02   93d253d, 6     placement  −249.1    −62,397   −6.7       −         −      −           r02_placement
 r02   ffb87d2, 4     placement  −159.7    −29,405   −6.7       −         −      −           r02_placement
 r02   dcf00cc, 4     placement  +27.75    0         −6.69      −         −      7,901.5     r02_placement
+r03   7935468, 4     signoff    −165      −37,330   −17 (FF)   0         1      7,500.1     r03_first_signoff
+r04   0946162, 4     signoff    −42.3     −76.5     −6.3 (FF)  0         0      8,154.8     r04_frozen_rtl
+r04   0946162, 4     ECO        +5.0      0         +18.9      0         0      8,483.5     r04_frozen_rtl
 ====  =============  =========  ========  ========  =========  ========  =====  ==========  ====================
