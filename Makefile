@@ -9,7 +9,8 @@ LOG_DIR     := $(FLOW_DIR)/logs
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
-YOSYS    := TMPDIR=/tmp yosys -q
+# One Yosys thread: its ABC calls on a thread pool finish in any order.
+YOSYS    := TMPDIR=/tmp YOSYS_MAX_THREADS=1 yosys -q
 export NUM_THREADS KIT_DIR FLOW_DIR
 
 .PHONY: all kit synth floorplan place check-floorplan check-floorplan-bad clean FORCE

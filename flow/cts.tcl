@@ -323,6 +323,10 @@ if {abs(($x0 + $x1) / 2 - $port_x) + abs(($y0 + $y1) / 2 - $port_y) > 50 * $dbu}
 # twin, and each takes the half of the loads on its side, so that the level
 # keeps its depth and the halves their delay. Larger drivers were tried first
 # and made the nets above them slower.
+# Each twin loads the net above it, so the passes repeat over the whole tree
+# until no net is over, up to CLOCK_SLEW_PASSES. With one pass over the tree
+# and one over the leaves, 10 nets were left over at SS (worst 94.4 ps, r10),
+# and a twin's parent net reached 68.1 ps at TT after routing.
 set clock_slew [setting CLOCK_SLEW_PS 50]
 set_propagated_clock [all_clocks]
 set slow_scene [list [sta::find_scene slow]]
@@ -346,7 +350,8 @@ set next_gate {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7
                ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set twins 0
 set gates_upsized 0
-foreach pass {tree leaves} {
+set slew_passes [setting CLOCK_SLEW_PASSES 6]
+for {set pass 1} {$pass <= $slew_passes} {incr pass} {
     estimate_parasitics -placement
     set slow_nets {}
     set worst 0.0
@@ -360,7 +365,10 @@ foreach pass {tree leaves} {
             lappend slow_nets $net
         }
     }
-    puts [format "cts: %s pass, %d clock nets over %s ps at SS, worst %.1f ps" $pass [llength $slow_nets] $clock_slew $worst]
+    puts [format "cts: pass %d, %d clock nets over %s ps at SS, worst %.1f ps" $pass [llength $slow_nets] $clock_slew $worst]
+    if {[llength $slow_nets] == 0} {
+        break
+    }
     foreach net $slow_nets {
         set driver NULL
         set loads {}
@@ -384,15 +392,6 @@ foreach pass {tree leaves} {
             continue
         }
         if {[llength [[[$driver findITerm A] getNet] getBTerms]]} {
-            continue
-        }
-        set leaf 1
-        foreach iterm $loads {
-            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                set leaf 0
-            }
-        }
-        if {$pass eq "leaves" && !$leaf} {
             continue
         }
         lassign [sink_box $loads] x0 y0 x1 y1
@@ -429,6 +428,212 @@ foreach pass {tree leaves} {
     }
     detailed_placement -max_displacement {100 100}
 }
+
+# ------------------------------------------------------------------------------
+# Latency balance at the slow corner
+# ------------------------------------------------------------------------------
+# The tree builder balances the gated trees against the free one coarsely, and
+# the twins change the delays below them: in r10 the gated search registers
+# arrived 30 ps ahead of the free ones, and the free tree itself spread 57 ps,
+# against the specification's 60 ps in all. Each sink's need is the target
+# latency less its arrival; the target is the CLOCK_BALANCE_PERCENTILE of the
+# register arrivals. Going down from the root, a pin of the tree whose sinks all
+# need at least one buffer's delay gets as many buffers in front of it as the
+# least of those needs holds, so that the delay stands as high in the tree as it
+# can; a register or RAM clock pin on a net of the upper tree gets its own. The
+# placement estimate of r10's tree ranked the leaves as routing did (correlation
+# 0.98 over 552 leaf nets, residual 5 ps standard deviation).
+# The first pass assumes CLOCK_DELAY_UNIT_PS for a buffer; later ones measure it.
+set delay_cell [setting CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L]
+set delay_unit [setting CLOCK_DELAY_UNIT_PS 25]
+set balance_passes [setting CLOCK_BALANCE_PASSES 3]
+set balance_percentile [setting CLOCK_BALANCE_PERCENTILE 98]
+
+proc sink_pin_arrival {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        return ""
+    }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {clock corners} $times {
+        if {[dict exists $corners slow]} {
+            return [sta::time_sta_ui [dict get $corners slow]]
+        }
+    }
+    return ""
+}
+
+# Sinks below a net: {register pins} and {RAM pins}, with their arrivals
+proc tree_kind {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        return ram
+    }
+    if {[regexp {^(SDF|DFF)} $name]} {
+        return register
+    }
+    if {[string match BUF* $name]} {
+        return buffer
+    }
+    if {[string match ICG* $name]} {
+        return gate
+    }
+    return other
+}
+proc tree_output {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [[$inst findITerm GCLK] getNet]
+    }
+    return [[$inst findITerm Y] getNet]
+}
+
+# Least need below each tree pin, keyed by the pin's full name
+proc least_need {net target} {
+    global need_at
+    set least ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set kind [tree_kind $inst]
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {$kind in {register ram}} {
+            set arrival [sink_pin_arrival $name]
+            if {$arrival eq ""} {
+                continue
+            }
+            set need [expr {$target - $arrival}]
+            dict set need_at $name $need
+        } elseif {$kind in {buffer gate}} {
+            set output [tree_output $inst]
+            if {$output eq "NULL"} {
+                continue
+            }
+            set need [least_need $output $target]
+            if {$need eq ""} {
+                continue
+            }
+            dict set need_at $name $need
+        } else {
+            continue
+        }
+        if {$least eq "" || $need < $least} {
+            set least $need
+        }
+    }
+    return $least
+}
+
+set delay_buffers 0
+set delay_buffers_added {}
+proc insert_delays {net added} {
+    global need_at delay_unit delay_cell delay_buffers delay_buffers_added block
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set kind [tree_kind $inst]
+        if {$kind eq "other"} {
+            continue
+        }
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {![dict exists $need_at $name]} {
+            continue
+        }
+        set count [expr {int(floor(([dict get $need_at $name] - $added) / $delay_unit))}]
+        lassign [$inst getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        for {set index 0} {$index < $count} {incr index} {
+            set input_net [$iterm getNet]
+            insert_buffer -buffer_cell $delay_cell -net [sta::find_net [$input_net getName]] \
+                -load_pins [sta::find_pin $name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clkbuf_delay_$delay_buffers -net_name clknet_delay_$delay_buffers
+            # The tool may append a number to the names given
+            set new_net [$iterm getNet]
+            $new_net setSigType CLOCK
+            lappend delay_buffers_added [[[net_driver $new_net] getInst] getName]
+            incr delay_buffers
+        }
+        if {$count < 0} {
+            set count 0
+        }
+        if {$kind in {buffer gate}} {
+            insert_delays [tree_output $inst] [expr {$added + $count * $delay_unit}]
+        }
+    }
+}
+
+proc register_arrivals {net} {
+    set times {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set kind [tree_kind $inst]
+            if {$kind eq "register"} {
+                set arrival [sink_pin_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+                if {$arrival ne ""} {
+                    lappend times $arrival
+                }
+            } elseif {$kind in {buffer gate}} {
+                set output [tree_output $inst]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            }
+        }
+    }
+    return [lsort -real $times]
+}
+
+set clock_root_net [[$block findBTerm clk] getNet]
+for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set times [register_arrivals $clock_root_net]
+    set count [llength $times]
+    set target [lindex $times [expr {min($count - 1, int($count * $balance_percentile / 100.0))}]]
+    puts [format "cts: balance pass %d, %d register clock pins from %.1f to %.1f ps at SS, target %.1f ps, delay unit %.1f ps" \
+        $pass $count [lindex $times 0] [lindex $times end] $target $delay_unit]
+    set need_at {}
+    least_need $clock_root_net $target
+    set before $delay_buffers
+    set delay_buffers_added {}
+    insert_delays $clock_root_net 0.0
+    puts "cts: balance pass $pass, [expr {$delay_buffers - $before}] delay buffers inserted"
+    if {$delay_buffers == $before} {
+        break
+    }
+    detailed_placement -max_displacement {100 100}
+    # The delay of one buffer as inserted, for the next pass
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set delays {}
+    foreach name $delay_buffers_added {
+        set in [sink_pin_arrival $name/A]
+        set out [sink_pin_arrival $name/Y]
+        if {$in ne "" && $out ne ""} {
+            lappend delays [expr {$out - $in}]
+        }
+    }
+    if {[llength $delays]} {
+        set delay_unit [expr {max(5.0, [tcl::mathop::+ {*}$delays] / [llength $delays])}]
+    }
+}
+set times [register_arrivals $clock_root_net]
+puts [format "cts: %d delay buffers; register clock pins from %.1f to %.1f ps at SS (placement estimate)" \
+    $delay_buffers [lindex $times 0] [lindex $times end]]
+
+
+# Clock slew after the twins and the delay buffers
 estimate_parasitics -placement
 set worst 0.0
 set over 0
@@ -443,7 +648,6 @@ foreach net [$block getNets] {
 }
 puts [format "cts: %d twin buffers, %d gates upsized, %d clock nets left over %s ps at SS, worst %.1f ps" \
     $twins $gates_upsized $over $clock_slew $worst]
-
 
 # Port budgets follow the tree
 read_constraints
@@ -461,7 +665,7 @@ report_wns -digits 1 >> $report
 repair_timing -setup -repair_tns [setting REPAIR_TNS_PERCENT 50] -verbose
 
 # Gates that the timing repair cloned or resized load their input nets anew
-repair_design
+repair_design -slew_margin $::slew_margin
 set before [llength [$block getInsts]]
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose

@@ -153,7 +153,7 @@ puts "eco: $port_index port buffers added before repair"
 # runs and every SE pin is seen on one tree.
 proc repair_electrical {} {
     unset_case_analysis [get_ports scan_en]
-    repair_design
+    repair_design -slew_margin $::slew_margin
     set_case_analysis 0 [get_ports scan_en]
 }
 repair_electrical

@@ -33,13 +33,13 @@ estimate_parasitics -placement
 # pin, and then held again.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $::slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 
 # Gates that the timing repair cloned or resized load their input nets anew
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $::slew_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------

@@ -39,6 +39,14 @@ proc read_corner_liberty {corner} {
     read_liberty $lib_dir/fakeram7_256x32.lib
 }
 
+# Slew margin of every repair_design
+# Sign-off judges the 320 ps pin limit on extracted parasitics, while the flow
+# repairs on placement or global-route estimates. In r10, pins repaired to just
+# under the limit read 325 ps after routing, and a wire buffer that the ECO
+# added on global routes gave its load 383.5 ps (20% over the limit), so the
+# repairs aim 20% below it.
+set slew_margin [setting SLEW_MARGIN_PERCENT 20]
+
 # Layer parasitics of the platform. M8 and M9 get the extraction rules'
 # resistance, which the platform leaves out.
 proc set_parasitics {} {

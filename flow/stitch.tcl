@@ -245,7 +245,7 @@ puts "stitch: $total scan flops in $chain_count chains of $base to [expr {$base 
 
 if {$standalone} {
     estimate_parasitics -placement
-    repair_design
+    repair_design -slew_margin $::slew_margin
 
     # Buffers on the long port nets can land over the RAM wall, far from any row
     detailed_placement -max_displacement {300 300}

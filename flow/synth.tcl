@@ -113,7 +113,24 @@ proc map_design {flat} {
     yosys opt_clean
 }
 
+# Flat netlist
+# It is mapped first. ABC runs as a process that Yosys keeps for later calls,
+# and after the unit pass's calls the flat mapping differed from run to run
+# (four clean runs, four netlists); mapped first it repeated exactly.
+map_design 1
+yosys flatten
+yosys opt_clean -purge
+yosys setundef -zero
+yosys hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+yosys splitnets
+yosys insbuf -buf BUFx2_ASAP7_75t_R A Y
+yosys opt_clean -purge
+yosys check
+yosys tee -o $out_dir/1_synth_flat.rpt stat {*}$liberty_args
+yosys write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
+
 # Hierarchy kept, for the unit report only
+yosys design -load rtl
 map_design 0
 
 # Cells by unit, summed over each unit's own modules before flattening
@@ -154,16 +171,3 @@ foreach unit_name [lsort [dict keys $unit_cells]] {
 puts $handle [format "%-24s %10d %12.1f" total $total_cells $total_area]
 close $handle
 
-# Flat netlist
-yosys design -load rtl
-map_design 1
-yosys flatten
-yosys opt_clean -purge
-yosys setundef -zero
-yosys hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
-yosys splitnets
-yosys insbuf -buf BUFx2_ASAP7_75t_R A Y
-yosys opt_clean -purge
-yosys check
-yosys tee -o $out_dir/1_synth_flat.rpt stat {*}$liberty_args
-yosys write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
