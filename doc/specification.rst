@@ -458,3 +458,12 @@ on placement estimates, which leaves room for what routing adds, and
 and register clock pins) at the typical corner in both modes against 60 ps and
 reports the other corners. ``tests/clock_tree_report.tcl`` gives skew and
 insertion delay by gate at SS and FF.
+
+The tree stage repeats its slew passes over the whole tree until no net is
+over 50 ps at SS, and then balances the register and RAM clock pins at SS on
+the same estimate: a pin of the tree whose sinks all arrive at least one
+buffer's delay before the 98th percentile of the register arrivals gets delay
+buffers in front of it, as high in the tree as the needs allow. The balance
+is judged on the placement estimate because it ranked the leaves of a routed
+tree as the routed block did (run r10: correlation 0.98 over 552 leaf nets);
+the skew that counts is the routed one.

@@ -190,7 +190,10 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-detailed_placement
+# With the other cells locked, one wire buffer of repair_design found no site
+# within the placer's default reach in r11 (DPL-0036). New cells may travel
+# as far as the scan stage lets its buffers travel.
+detailed_placement -max_displacement {300 300}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
