@@ -174,18 +174,28 @@ corner                                                  both modes, judges TT ag
 Register skew of 93 ps at SS (r04)                      53.2 ps at SS and 39.3 ps at FF against
                                                         60 and 45 ps (r08,
                                                         ``tests/clock_tree_report.tcl``); 78.4 and
-                                                        56.0 ps in r10 from the same scripts,
-                                                        which stays open
+                                                        56.0 ps in r10; latency balance by delay
+                                                        buffers in the tree stage: 41.2 ps at SS
+                                                        and 26.0 ps at FF (r11), closed
 Pins over the slew limit on the scan_en tree and at     scan_en free in every ``repair_design``;
 the inputs of cloned gates (r04)                        no SE pin over the limit (r08); 48 pins on
                                                         long routed nets remained because the ECO
                                                         stopped when timing was met, which commit
                                                         de3ac7f corrects (r08 record); one pin
-                                                        over in r10, which stays open
+                                                        over in r10; repairs 20% under the limit:
+                                                        none over, worst 247.9 ps (r11), closed
 RTL comparison unmatched on 7,796 registers (r04)       Word-level optimisation before mapping
                                                         re-encoded registers; the rtl check passes
                                                         on the final netlist (r08)
 Hold margin of 25 ps (r04)                              15 ps at the tree and 10 ps in the ECO;
-                                                        974 hold buffers in r08 against 3,912
+                                                        974 hold buffers in r08 against 3,912;
+                                                        842 and 39 in r11
+Clock-slew passes left 10 tree nets over 50 ps at SS    Passes repeat over the whole tree; 2 nets
+and one routed twin input at 68.1 ps at TT (r10)        without a second load left at 59.6 and
+                                                        54.8 ps on the estimate; worst tree pin
+                                                        45.6 ps at TT (r11), closed
+Synthesis gave a different netlist in each run (r08,    Flat mapping before the unit pass, one
+r10), so runs of the same scripts differed in skew      Yosys thread: the same netlist in four
+                                                        runs (r11 record), closed
 ======================================================  ==========================================
 

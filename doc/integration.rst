@@ -13,8 +13,8 @@ specification and its ports in the interface specification.
 ``make views`` writes the hand-off views from the final database into
 ``build/views`` and reads them back. OpenROAD reads the abstract, the netlist
 and a SPEF together, OpenSTA and Yosys read each Liberty file, and KLayout
-reads the GDS against the size in the abstract. The views of the run r10
-layout, which are those of release 1.0, passed all eight readback steps. The views are listed in the following
+reads the GDS against the size in the abstract. The views of the run r11
+layout, which are those of release 1.1, passed all eight readback steps. The views are listed in the following
 table. Bus ports are buses in each view (``s_axis_ref_tdata[29:0]``), as in
 the RTL.
 
@@ -111,10 +111,10 @@ these budgets as delays from the clock edge at the ``clk`` pin. An input gets
 the late register latency added for ``-max`` and the early latency for
 ``-min``, and an output has them subtracted. The figures hold at SS (0.63 V,
 100 °C) with propagated clocks, 5% OCV and the extracted parasitics of the run
-r10 layout. The register nearest the mean sees the clock 359.269 ps late and
-307.688 ps early in the functional mode
-(``u_search.g_dy[0].g_dx[7].column_sum[5]``), and 376.253 ps late and
-324.867 ps early in shift (``u_sequencer.last_y[7]``). Both files set the clock
+r11 layout. The register nearest the mean sees the clock 342.598 ps late and
+292.015 ps early in the functional mode
+(``u_search.g_dy[0].g_dx[2].column_last[5]``), and 336.828 ps late and
+292.403 ps early in shift (``u_cur_ring.g_line[3].u_ram.macro_write_data[15]``). Both files set the clock
 propagated, because the figures hold only with the block's routed clock tree.
 
 The budgets and the resolved delays are given in ps in the following table.
@@ -123,12 +123,12 @@ The minimum budget is 0 for all ports.
 ======================================  ======  ============  ============
 Ports                                   Budget  SDC ``-max``  SDC ``-min``
 ======================================  ======  ============  ============
-Luma inputs and ``m_axis_luma_tready``  470     829.269       307.688
-Reference inputs                        640     999.269       307.688
-``rst_n``, ``scan_en``, ``scan_in``     470     829.269       307.688
-All outputs                             530     170.731       −307.688
-All inputs, shift                       3,000   3,376.253     324.867
-All outputs, shift                      3,000   2,623.747     −324.867
+Luma inputs and ``m_axis_luma_tready``  470     812.598       292.015
+Reference inputs                        640     982.598       292.015
+``rst_n``, ``scan_en``, ``scan_in``     470     812.598       292.015
+All outputs                             530     187.402       −292.015
+All inputs, shift                       3,000   3,336.828     292.403
+All outputs, shift                      3,000   2,663.172     −292.403
 ======================================  ======  ============  ============
 
 Each input reaches a register through at most the select of its skid buffer,
@@ -152,7 +152,7 @@ the packet rules in section 2.2 and the register map in section 3.
 =======
 
 In the shift mode ``scan_en`` is high and ``clk`` runs at 100 MHz. The 9,147
-flops of the run r10 layout form 16 chains from ``scan_in[i]`` to
+flops of the run r11 layout form 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``, stitched by placement. The flops are of the SDFH family,
 which has only the inverted output QN, so each flop inverts. The flop at
 position k of a chain, counted from 1 at ``scan_in``, holds the bit shifted in
@@ -258,7 +258,7 @@ that these positions fall on its M5 and M4 tracks.
 ==================================
 
 ``make views`` compares the slow model with the block at SS. The block was
-timed by OpenROAD on the run r10 database with its extracted parasitics,
+timed by OpenROAD on the run r11 database with its extracted parasitics,
 propagated clocks and 5% OCV, once with the flow's constraints and once with
 ``tms_func.sdc``, which gave the same figures. The model was timed by OpenSTA
 with ``tms_func.sdc`` in a separate top level. The following table gives the
@@ -268,18 +268,19 @@ less the block's.
 ===========================  ========================  ======  ======  ==========
 Arc                          Port                      Block   Model   Difference
 ===========================  ========================  ======  ======  ==========
-Luma input setup slack       ``s_axis_luma_tvalid``    205.23  242.37  +37.14
-Reference input setup slack  ``s_axis_ref_tvalid``     102.66  136.75  +34.09
-Luma output setup slack      ``m_axis_luma_tuser``     312.44  318.28  +5.84
-Luma output clock to output  ``m_axis_luma_tuser``     657.83  651.99  −5.84
+Luma input setup slack       ``s_axis_luma_tvalid``    274.29  306.14  +31.85
+Reference input setup slack  ``s_axis_ref_tvalid``     55.12   88.05   +32.93
+Luma output setup slack      ``m_axis_luma_tdata[0]``  333.51  339.34  +5.83
+Luma output clock to output  ``m_axis_luma_tdata[0]``  620.09  614.26  −5.83
 ===========================  ========================  ======  ======  ==========
 
-The model's input setup checks are 34 to 37 ps optimistic, because
+The model's input setup checks are 32 to 33 ps optimistic (34 to 37 ps on
+the run r10 layout), because
 OpenSTA's ``write_timing_model`` sets the derates aside while it builds the
 model. On the run r04 layout, with the derates removed, the block gave 253.23
 and 124.80 ps against the model's 255.09 and 126.62 ps, within 1.9 ps. Clock to
 output stays within 6 ps. A chip that times the block through the model
-should count its input setup slack at SS about 37 ps lower, or time ``tms.v``
+should count its input setup slack at SS about 33 ps lower, or time ``tms.v``
 with its SPEF instead.
 
 The three SPEF files come from one extraction, because the kit's extraction

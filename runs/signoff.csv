@@ -3,16 +3,16 @@ tms,bench_cycles,10149
 tms,bench_latency_cycles,472
 tms,bench_line_period_cycles,144
 tms,bench_pixels_per_cycle,1
-tms,cell_area_um2,8113.27
+tms,cell_area_um2,8098.81
 tms,core_area_um2,115592
 tms,die_area_um2,117107
 tms,excepted_endpoints,0
 tms,exceptions,2
-tms,hold_slack_ns,0.004233
+tms,hold_slack_ns,0.009939
 tms,latency_beyond_three_lines,40
 tms,period_ns,1.176
-tms,power_mw,72.1721
-tms,setup_slack_ns,0.001776
-tms,synth_cells,49582
-tms,timed_endpoints,37860
-tms,wire_length_um,519002
+tms,power_mw,72.1622
+tms,setup_slack_ns,0.010269
+tms,synth_cells,49439
+tms,timed_endpoints,37858
+tms,wire_length_um,481039

@@ -10,37 +10,44 @@ two 256x32 vector RAMs in an L-shaped outline.
 
 ![Placed tms](doc/tms_layout.png)
 
-The picture shows the placement of run r10 with the standard cells by unit,
+The picture shows the placement of run r11 with the standard cells by unit,
 the RAMs in their orientations, the pins by side and the empty notch. It is
 drawn from the final database by `flow/layout_picture.py`.
 
-**Status: not signed off.** Run r10, one whole `make signoff` from a clean
-checkout of commit de3ac7f, gave SIGNOFF FAIL with 26 checks passed and one
-failed: one pin (`wire8171/A`) is 63.5 ps over the 320 ps slew limit at SS.
-Of the project's own checks, the clock-tree slew check failed on one buffer
-input (68.1 ps against 60 ps at TT); every register and RAM clock pin is
-within 60 ps. The register skew of 78.4 ps at SS misses the specification's
-60 ps (section 7.1), which run r08 met with 53.2 ps. These misses stand in
-`signoff/pending` with their figures and causes.
+**Status: signed off.** Run r11 gave SIGNOFF PASS at `tms` with 27 checks
+passed and none failed, and `signoff run signoff/tms.toml --release` on the
+same build gave SIGNOFF PASS with 28 checks passed. The project's own checks in the same
+`make signoff` passed: floorplan, scan shift through all 16 chains, the
+four-state reset run, no SLVT cell, clock-tree slew, kit, views readback and
+the notch trial, each with its failing case (9 steps passed, 0 failed). The
+clock-tree targets of the specification (section 7.1) are met, and
+`signoff/pending` is empty. Run r11 began as one whole `make signoff` from a clean
+checkout of commit 93f99c7; its ECO stage stopped on a placement error, and
+after the fix (commit 05b1ec2, the ECO's legalisation reach) `make signoff`
+went on in the same folder at 05b1ec2, which reran the ECO and every stage
+after it. The stages before the ECO have the same inputs at both commits and
+were kept (record `runs/r11_balanced_tree.rst`). A clean checkout of
+05b1ec2 built from an empty `build` was not run.
 
 ## Targets and results
 
-The targets of the specification and the results of run r10 (commit
-de3ac7f, a clean checkout built by `make signoff`) are given below.
+The targets of the specification and the results of run r11 (commit
+05b1ec2, with the stages up to routing from the clean checkout of 93f99c7)
+are given below.
 
 | Target | Specification | Result |
 |---|---|---|
-| Clock | 850 MHz, 1,176 ps, 35 ps setup uncertainty | 1,176 ps met, setup +1.8 ps at SS |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | ≥ 0 in every mode | +1.8 ps func, +6,373.2 ps shift (10 ns) |
-| Hold at SS and FF, 8 ps uncertainty | ≥ 0 in every mode | +17.2 ps SS, +4.2 ps FF |
-| Port budgets 470 / 640 / 530 ps | held in the SDC; port registers within 58.8 ps of the mean | `sdc` pass; port-register skew 38.7 ps |
+| Clock | 850 MHz, 1,176 ps, 35 ps setup uncertainty | 1,176 ps met, setup +10.3 ps at SS |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | ≥ 0 in every mode | +10.3 ps func, +6,424.1 ps shift (10 ns) |
+| Hold at SS and FF, 8 ps uncertainty | ≥ 0 in every mode | +35.9 ps SS, +9.9 ps FF |
+| Port budgets 470 / 640 / 530 ps | held in the SDC; port registers within 58.8 ps of the mean | `sdc` pass; port-register skew 20.3 ps |
 | Throughput | 1 pixel a cycle | 1.0 |
 | Latency | ≤ 3 L + 48 cycles | 3 L + 40 (472 at L = 144), constant |
-| Cells | about 48,000 placed | 49,582 synthesized, 52,973 placed |
+| Cells | about 48,000 placed | 49,439 synthesized, 52,790 placed |
 | Outline | L in a 1.6:1 box, NE third notched; die area ≤ 117,108 µm² | 432.864 x 270.540 µm, die area 117,107 µm² |
-| Clock slew | ≤ 60 ps at TT at every clock pin | 45.2 ps worst (`clocks` pass) |
-| Clock skew (specification 7.1) | ≤ 60 ps at SS, 45 ps at FF | **78.4 ps at SS, 56.0 ps at FF**, latency 333 ps |
-| Slew, capacitance | Liberty limits (320 ps) | **1 pin over: `wire8171/A` 383.5 ps at SS**; capacitance within |
+| Clock slew | ≤ 60 ps at TT at every clock pin | 37.1 ps worst (`clocks` pass) |
+| Clock skew (specification 7.1) | ≤ 60 ps at SS, 45 ps at FF | 41.2 ps at SS, 26.0 ps at FF, latency 317 ps |
+| Slew, capacitance | Liberty limits (320 ps) | none over (`electrical` pass) |
 | SLVT | none in the netlist or GDS | none (`make check-slvt`) |
 | Signal layers | M1 to M7, M8 and M9 supply only | held (`routing` pass, `make check-floorplan`) |
 | RTL against the final netlist | proved | `rtl` pass, `equiv` pass, `gatesim` pass |
@@ -50,9 +57,9 @@ de3ac7f, a clean checkout built by `make signoff`) are given below.
 | Mutants | 26 of 30, 14 of 20 in control | 93.3%, 75.0% |
 | Power | none set | 72.2 mW on the workload at TT |
 
-Run r10 is described in `runs/r10_release_run.rst`, and the runs that led
-to it in `runs/runs.rst`. The clock skew is sign-off's figure, which
-`tests/clock_tree_report.tcl` gives as well, by clock gate (specification,
+Run r11 is described in `runs/r11_balanced_tree.rst`, and the runs that led
+to it in `runs/runs.rst`. The clock skew of the table is sign-off's figure;
+`tests/clock_tree_report.tcl` gives it by clock gate (specification,
 section 7.1). The cell count is above the planned 48,000 because the two
 line rings map to about three times their planned size (run r01), and
 `SEARCH_X` is at its lowest accepted setting, 4.
@@ -98,16 +105,17 @@ platform and the reduced kit and fails on any but the removed SLVT cells;
 | `make check-extras` | Scan shift, four-state reset, SLVT, clock-tree slew, clock-tree and electrical reports |
 | `make signoff` | Everything above, the whole `signoff` run (recorded in `runs/signoff.csv`) and every project check with its failing case |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit de3ac7f, as built and judged by run r10. Its sign-off
-verdict is SIGNOFF FAIL on the one slew pin above (26 checks passed), and
-`signoff run signoff/tms.toml --release` on the same build gave SIGNOFF FAIL
-with 27 checks passed and the same `electrical` item failed, so the release
-is handed over as not signed off. `make views`
-builds the following views under `build/views` and reads each back with the
-tool that uses it (record r10, eight readback steps passed). The
-integration notes (`doc/integration.rst`) say which view serves what.
+Release 1.1 is commit 05b1ec2, as built and judged by run r11. Its sign-off
+verdict is SIGNOFF PASS (27 checks passed), and `signoff run
+signoff/tms.toml --release` on the same build gave SIGNOFF PASS with 28
+checks passed, `record` among them. Release 1.0
+(commit de3ac7f, run r10) was handed over not signed off, with one pin over
+the slew limit. `make views` builds the following views under `build/views`
+and reads each back with the tool that uses it (record r11, eight readback
+steps passed). The integration notes (`doc/integration.rst`) say which view
+serves what.
 
 | View | Content |
 |---|---|
