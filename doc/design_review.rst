@@ -197,5 +197,10 @@ and one routed twin input at 68.1 ps at TT (r10)        without a second load le
 Synthesis gave a different netlist in each run (r08,    Flat mapping before the unit pass, one
 r10), so runs of the same scripts differed in skew      Yosys thread: the same netlist in four
                                                         runs (r11 record), closed
+The passing run r11 was resumed after an ECO fix, not   r12: one whole ``make signoff`` from an
+built whole from an empty build                         empty ``build`` at 908c5de, SIGNOFF PASS
+                                                        (27 checks), project checks 9 passed;
+                                                        netlist and databases equal to r11's
+                                                        (r12 record), closed
 ======================================================  ==========================================
 

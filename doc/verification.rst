@@ -107,12 +107,12 @@ Check                           What it reads                                   
 ==============================  ================================================  ====================================
 
 ``make signoff`` runs every one of them after the whole ``signoff`` run. In
-run r11 every one passed, and so did every
+runs r11 and r12 every one passed, and so did every
 failing case (``make signoff``: 9 steps passed, 0 failed); in run r10 every one passed but the clock-tree slew
 check, which found one buffer input at 68.1 ps at TT; in run r08 all passed.
 The RTL comparison of sign-off (``rtl``) passed on the final netlists of r08,
-r10 and r11.
+r10, r11 and r12.
 
 Sign-off's own gate-level runs (gatesim) passed every bench run on the
-synthesized and the final netlists of runs r04, r10 and r11, from three random starts and
+synthesized and the final netlists of runs r04, r10, r11 and r12, from three random starts and
 from all ones.

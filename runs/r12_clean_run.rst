@@ -1,0 +1,86 @@
+==========================================
+r12: one whole sign-off run from empty
+==========================================
+
+Run
+===
+
+``make signoff NUM_THREADS=8`` ran once from a clean clone of commit 908c5de
+with an empty ``build``, from the kit to the last project check, without a
+stop or a resumed stage. The design files of 908c5de are those of release 1.1
+(05b1ec2); the commit between them changed only documents, records and the
+layout picture. While the project's checks ran,
+``signoff run signoff/tms.toml --release --out build/signoff/release -j 4``
+ran on the same build.
+
+Stage times on this machine (from the logs' times):
+
+=================================  ===========
+Stages                             Time
+=================================  ===========
+Kit, synthesis                     2 min
+Scan, floorplan, placement, CTS    10 min
+Routing                            45 min
+ECO                                45 min
+GDS and views                      3 min
+``signoff run`` (27 checks)        22 min
+Project checks and failing cases   12 min
+Whole ``make signoff``             2 h 19 min
+=================================  ===========
+
+Stages
+======
+
+The stage lines are those of r11 to the last digit::
+
+    place: worst slack max 9.67, tns 0, worst slack min 20.37
+    cts:   hold buffers 842, slow setup wns 6.4 ps, fast hold wns 15.0 ps
+    route: global route  slow setup -20.5 tns -94.3 hold 39.5  fast setup 255.4 tns 0.0 hold 3.9
+    route: detailed-route violations 0
+    eco:   routed  slow setup 10.9 tns 0.0 hold 15.9  fast setup 282.8 tns 0.0 hold -2.4
+    eco:   0 pin limits broken
+    eco:   89 cells added or resized on 152 nets, 0 detailed-route violations
+    eco:   repaired ... slow setup 10.9 tns 0.0 hold 35.6  fast setup 282.8 tns 0.0 hold 10.1
+
+The files of r11 and r12 were compared by MD5. The synthesized netlist
+(a6026713...), ``4_cts.odb``, ``5_route.odb``, ``6_final.odb``,
+``6_final.def``, ``6_final.v``, ``tms.lef`` and ``tms_slow.lib`` are equal.
+``6_final.gds`` has the same length, and its 822 differing bytes all lie in
+the date fields of the library and structure records (BGNLIB, BGNSTR).
+Of the hand-off views, the abstracts, netlists, SDCs and the three Liberty
+models are equal to r11's, and so are ``compare.txt`` and the readback log;
+the three SPEF files differ only in their ``*DATE`` line.
+The flow therefore repeats exactly at 8 threads from an empty ``build``.
+``make cts NUM_THREADS=4`` in a third clone gave the same ``4_cts.odb`` as
+well.
+
+Sign-off
+========
+
+``signoff run`` in ``make signoff`` gave::
+
+    SIGNOFF PASS tms: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv``, which is equal to the file of r11: setup
++10.3 ps and hold +9.9 ps (worst over the corners), 49,439 cells
+synthesized, cell area 8,098.8 µm², wire length 481 mm, 72.2 mW.
+The release run on the same build (``build/signoff/release``) gave::
+
+    SIGNOFF PASS tms: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``record`` passed with 19 of 19 items, against the ``runs/signoff.csv``
+that the first run had written.
+
+Project checks
+==============
+
+``make signoff`` ended with ``9 passed, 0 failed``: the floorplan check,
+scan shift (16 chains), the four-state reset run, the SLVT check, the
+clock-tree slew check, the kit check, the views readback and the notch trial,
+each with its failing case. Their figures equal r11's:
+
+* Clock-tree slew: 11,112 tree pins within 60 ps at TT in both modes, worst
+  45.6 ps at ``u_vector_store.g_bank[0].u_ram.u_macro/clk``.
+* ``tests/clock_tree_report.tcl``: register skew 41.2 ps at SS and 26.0 ps at
+  FF (targets 60 and 45 ps).
+* ``tests/electrical_report.tcl``: worst slew 247.9 ps at SS (``_66396_/B``).

@@ -14,26 +14,24 @@ The picture shows the placement of run r11 with the standard cells by unit,
 the RAMs in their orientations, the pins by side and the empty notch. It is
 drawn from the final database by `flow/layout_picture.py`.
 
-**Status: signed off.** Run r11 gave SIGNOFF PASS at `tms` with 27 checks
-passed and none failed, and `signoff run signoff/tms.toml --release` on the
-same build gave SIGNOFF PASS with 28 checks passed. The project's own checks in the same
-`make signoff` passed: floorplan, scan shift through all 16 chains, the
-four-state reset run, no SLVT cell, clock-tree slew, kit, views readback and
-the notch trial, each with its failing case (9 steps passed, 0 failed). The
-clock-tree targets of the specification (section 7.1) are met, and
-`signoff/pending` is empty. Run r11 began as one whole `make signoff` from a clean
-checkout of commit 93f99c7; its ECO stage stopped on a placement error, and
-after the fix (commit 05b1ec2, the ECO's legalisation reach) `make signoff`
-went on in the same folder at 05b1ec2, which reran the ECO and every stage
-after it. The stages before the ECO have the same inputs at both commits and
-were kept (record `runs/r11_balanced_tree.rst`). A clean checkout of
-05b1ec2 built from an empty `build` was not run.
+**Status: signed off.** Run r12, one whole `make signoff` from a clean
+checkout of commit 908c5de with an empty `build`, gave SIGNOFF PASS at `tms`
+with 27 checks passed and none failed, and `signoff run signoff/tms.toml
+--release` on the same build gave SIGNOFF PASS with 28 checks passed,
+`record` among them. The project's own checks
+in the same `make signoff` passed: floorplan, scan shift through all 16
+chains, the four-state reset run, no SLVT cell, clock-tree slew, kit, views
+readback and the notch trial, each with its failing case (9 steps passed, 0
+failed). The clock-tree targets of the specification (section 7.1) are met,
+and `signoff/pending` is empty. The design files of 908c5de are those of
+release 1.1 (commit 05b1ec2), and r12 gave the same netlist and databases as run
+r11; its GDS differs only in the date fields (record `runs/r12_clean_run.rst`).
 
 ## Targets and results
 
-The targets of the specification and the results of run r11 (commit
-05b1ec2, with the stages up to routing from the clean checkout of 93f99c7)
-are given below.
+The targets of the specification and the results of run r12 (commit
+908c5de, clean checkout, empty `build`) are given below. Run r11 gave the
+same figures.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -57,8 +55,9 @@ are given below.
 | Mutants | 26 of 30, 14 of 20 in control | 93.3%, 75.0% |
 | Power | none set | 72.2 mW on the workload at TT |
 
-Run r11 is described in `runs/r11_balanced_tree.rst`, and the runs that led
-to it in `runs/runs.rst`. The clock skew of the table is sign-off's figure;
+Run r12 is described in `runs/r12_clean_run.rst`, the changes that it
+builds in `runs/r11_balanced_tree.rst`, and the runs that led to them in
+`runs/runs.rst`. The clock skew of the table is sign-off's figure;
 `tests/clock_tree_report.tcl` gives it by clock gate (specification,
 section 7.1). The cell count is above the planned 48,000 because the two
 line rings map to about three times their planned size (run r01), and
@@ -110,7 +109,10 @@ platform and the reduced kit and fails on any but the removed SLVT cells;
 Release 1.1 is commit 05b1ec2, as built and judged by run r11. Its sign-off
 verdict is SIGNOFF PASS (27 checks passed), and `signoff run
 signoff/tms.toml --release` on the same build gave SIGNOFF PASS with 28
-checks passed, `record` among them. Release 1.0
+checks passed, `record` among them. Run r12 built the same design files
+from an empty `build` (commit 908c5de, which adds only documents) and gave
+the same netlist, databases and views; the GDS and SPEF files differ only in
+their dates. Release 1.0
 (commit de3ac7f, run r10) was handed over not signed off, with one pin over
 the slew limit. `make views` builds the following views under `build/views`
 and reads each back with the tool that uses it (record r11, eight readback
