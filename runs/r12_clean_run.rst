@@ -84,3 +84,39 @@ each with its failing case. Their figures equal r11's:
 * ``tests/clock_tree_report.tcl``: register skew 41.2 ps at SS and 26.0 ps at
   FF (targets 60 and 45 ps).
 * ``tests/electrical_report.tcl``: worst slew 247.9 ps at SS (``_66396_/B``).
+
+Second netlist
+==============
+
+r12 repeats r11 exactly, so it says nothing about how the routed skew moves
+when the netlist or the placement changes. One probe was run beside it: the
+synthesized netlist of r10 (the same RTL, mapped by the synthesis that still
+varied from run to run, 49,582 cells) was put in place of
+``1_synth.v`` in a clone of 908c5de, and the flow of 908c5de ran on it up to
+routing (``make route NUM_THREADS=6``, folder outside the repository). It
+did not run the ECO or sign-off. Both routed databases were extracted by the
+ECO stage's own step (OpenROAD, the kit's RC rules) and read by
+``tests/clock_tree_report.tcl`` with ``STAGE=5_route``.
+
+=================================  ==================  ==================
+Figure                             r12                 r10's netlist
+=================================  ==================  ==================
+Balance, register pins at SS       336.3 to 371.7 ps   381.9 to 424.5 ps
+(tree-stage estimate)
+Delay buffers, twins               170, 30             310, 41
+Hold buffers (tree)                842                 1,148
+Global route, slow setup           −20.5 ps            −48.1 ps
+Detailed-route violations          0                   0
+Wire length, detailed route        481 mm              520 mm
+Register skew, routed, SS / FF     41.1 / 26.7 ps      46.1 / 31.3 ps
+Mean register latency, SS          317.6 ps            365.6 ps
+RAM clock pins from the mean, SS   −16.9 to +7.2 ps    −4.8 to +2.8 ps
+=================================  ==================  ==================
+
+On r12's database this extraction gives the sign-off's skew within 0.7 ps
+(41.2 ps SS and 26.0 ps FF at sign-off). The second netlist meets the
+specification's skew targets (60 ps at SS, 45 ps at FF) with 13.9 ps to
+spare at SS, against 18.9 ps on r12's netlist. Its tree is 48 ps longer and
+its setup at global route 27.6 ps worse, so that netlist would have needed
+more of the ECO; how much was not measured. This is one sample: the spread
+of the routed skew over many netlists and placements is still not known.

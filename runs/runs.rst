@@ -26,4 +26,5 @@ r08   0946162, 4     signoff    +5.9      0         +1.2       0         0      
 r10   0946162, 4     signoff    +1.8      0         +4.2       0         0      8,113.3     r10_release_run
 r11   0946162, 4     signoff    +10.3     0         +9.9       0         0      8,098.8     r11_balanced_tree
 r12   0946162, 4     signoff    +10.3     0         +9.9       0         0      8,098.8     r12_clean_run
+r12   0946162, 4     route      −48.1     −427.8    +7.2 (FF)  0         −      −           r12_clean_run (r10 netlist)
 ====  =============  =========  ========  ========  =========  ========  =====  ==========  ====================

@@ -63,6 +63,13 @@ section 7.1). The cell count is above the planned 48,000 because the two
 line rings map to about three times their planned size (run r01), and
 `SEARCH_X` is at its lowest accepted setting, 4.
 
+Known gaps: the routed skew was measured on two netlists of the same RTL
+(41.1 and 46.1 ps at SS on OpenROAD's extraction, record
+`runs/r12_clean_run.rst`), so its spread over other netlists and placements
+is not known. The points that `doc/integration.rst` lists as not checked
+(section 10) and the surviving mutants that `doc/verification.rst` lists
+(section 3) stay open.
+
 ## Repository
 
 | Folder | Contents |
