@@ -12,7 +12,8 @@ two 256x32 vector RAMs in an L-shaped outline.
 
 The picture shows the placement of run r11 with the standard cells by unit,
 the RAMs in their orientations, the pins by side and the empty notch. It is
-drawn from the final database by `flow/layout_picture.py`.
+drawn from the final database by `flow/layout_picture.py`; run r12 gave the
+same final database.
 
 **Status: signed off.** Run r12, one whole `make signoff` from a clean
 checkout of commit 908c5de with an empty `build`, gave SIGNOFF PASS at `tms`
