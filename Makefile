@@ -60,6 +60,21 @@ synth: kit
 	$(call stage,synth,flow/synth.tcl $(RTL) $(KIT_STAMP),$(FLOW_DIR)/1_synth.v,$(YOSYS) -l $(LOG_DIR)/synth.yosys.log -c flow/synth.tcl)
 	@cat $(FLOW_DIR)/1_synth_units.rpt
 
+# Trial synthesis over the search range, each setting in a folder of its own
+TRIAL_SETTINGS ?= 4 5 6 7 8
+
+.PHONY: trial-synth
+trial-synth: kit
+	@for setting in $(TRIAL_SETTINGS); do \
+	    mkdir -p build/trial/x$$setting; \
+	    ( FLOW_DIR=build/trial/x$$setting TRIAL_SEARCH_X=$$setting $(YOSYS) -l build/trial/x$$setting/synth.log -c flow/synth.tcl \
+	      > build/trial/x$$setting/run.log 2>&1 || echo "trial x$$setting failed" ) & \
+	done; wait
+	@for setting in $(TRIAL_SETTINGS); do \
+	    test -s build/trial/x$$setting/1_synth_units.rpt || { echo "trial x$$setting: no unit report"; exit 1; }; \
+	    printf 'SEARCH_X %s  flat %s\n' $$setting "$$(grep -m1 -E '^ +[0-9]+ +[0-9.E+-]+ +cells' build/trial/x$$setting/1_synth_flat.rpt | awk '{print $$1}')"; \
+	done
+
 # ------------------------------------------------------------------------------
 # Floorplan: scan flops, outline, RAMs, pins, power grid
 # ------------------------------------------------------------------------------
@@ -93,6 +108,33 @@ PLACE_DENSITY ?= 0.60
 place: floorplan
 	$(call stage,place,flow/place.tcl $(SETUP) $(FUNC_SDC) $(FLOW_DIR)/2_5_pdn.odb,$(FLOW_DIR)/3_place.odb,PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/place.tcl)
 	@head -4 $(FLOW_DIR)/3_place.rpt
+
+# ------------------------------------------------------------------------------
+# Cells per unit in the flat netlists
+# ------------------------------------------------------------------------------
+UNIT_LIBS := $(FLOW_DIR)/lib/*.lib \
+             $(KIT_DIR)/asap7/lib/NLDM/fakeram7_2048x39.lib $(KIT_DIR)/asap7/lib/NLDM/fakeram7_256x32.lib
+
+.PHONY: units units-bad
+
+# Tap cells have no signal pin, so they stay out of the netlist as in finish
+units: place
+	@mkdir -p $(LOG_DIR)
+	@printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* DECAP* FILLER*} %s\n' \
+	    $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.v > $(FLOW_DIR)/3_place_netlist.tcl
+	$(OPENROAD) $(FLOW_DIR)/3_place_netlist.tcl > $(LOG_DIR)/units.log 2>&1
+	python3 flow/flat_units.py $(FLOW_DIR)/1_synth.v --liberty $(UNIT_LIBS) > $(FLOW_DIR)/1_synth_flat_units.rpt
+	python3 flow/flat_units.py $(FLOW_DIR)/3_place.v --liberty $(UNIT_LIBS) > $(FLOW_DIR)/3_place_units.rpt
+	@sed -n '/^unit/,/^total/p' $(FLOW_DIR)/3_place_units.rpt
+
+# A netlist with a buffer that drives no net must fail, naming that buffer
+units-bad:
+	@mkdir -p $(LOG_DIR)
+	@if python3 flow/flat_units.py tests/cases/flat_units_bad.v > $(LOG_DIR)/units-bad.log 2>&1; then \
+	    cat $(LOG_DIR)/units-bad.log; echo "units-bad: the broken netlist passed"; exit 1; fi
+	@grep 'cell _2_ (BUFx2_ASAP7_75t_R) has no output net' $(LOG_DIR)/units-bad.log \
+	    || { cat $(LOG_DIR)/units-bad.log; echo "units-bad: the buffer was not reported"; exit 1; }
+	@echo "units-bad: the broken netlist failed the count"
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -76,7 +76,12 @@ foreach lib $map_libs {
 foreach lib [concat $map_libs $macro_libs] {
     yosys read_liberty -lib $lib
 }
-yosys read_slang --keep-hierarchy --ignore-assertions --top $top {*}$include_args {*}$files
+# A trial at another search range overrides the top's parameter
+set parameter_args {}
+if {[info exists ::env(TRIAL_SEARCH_X)]} {
+    lappend parameter_args -G SEARCH_X=$::env(TRIAL_SEARCH_X)
+}
+yosys read_slang --keep-hierarchy --ignore-assertions --top $top {*}$parameter_args {*}$include_args {*}$files
 yosys hierarchy -check -top $top
 
 yosys design -save rtl

@@ -346,6 +346,7 @@ module tms #(
   tms_cur_ring #(.WRITE_DELAY(WRITE_DELAY)) u_cur_ring (
     .clock               (clk),
     .clock_pipe          (clock_pipe[GATE_INPUT]),
+    .test_enable         (scan_en),
     .reset               (core_reset[2]),
     .advance             (advance_rings),
     .phase               (phase),
@@ -377,6 +378,7 @@ module tms #(
   tms_ref_ring u_ref_ring (
     .clock                 (clk),
     .clock_pipe            (clock_pipe[GATE_REF_RING]),
+    .test_enable           (scan_en),
     .reset                 (core_reset[2]),
     .advance               (advance_rings),
     .phase                 (phase),

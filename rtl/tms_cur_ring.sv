@@ -7,6 +7,7 @@ module tms_cur_ring #(
 ) (
   input  logic        clock,
   input  logic        clock_pipe,
+  input  logic        test_enable,
   input  logic        reset,
   input  logic        advance,
   input  logic [1:0]  phase,
@@ -151,25 +152,39 @@ module tms_cur_ring #(
 
   logic [29:0] macro_data [4];
 
-  // Row macros: search reads lines y-3 to y-1, the gradient lines o-1 to o+1
-  logic [1:0]  search_macro [3];
-  logic [1:0]  gradient_macro [3];
+  // Row macros, one-hot
+  // The search reads lines y-3 to y-1, the gradient lines o-1 to o+1.
+  logic [3:0]  search_select [3];
+  logic [3:0]  search_uses;
+  logic [3:0]  gradient_select [3];
+  logic [3:0]  gradient_uses;
   logic [11:0] gradient_above;
   logic [11:0] gradient_below;
+  logic [1:0]  search_macro [3];
+  logic [1:0]  gradient_macro [3];
 
   assign gradient_above = (gradient_line == 12'd0) ? 12'd0 : gradient_line - 12'd1;
   assign gradient_below = (gradient_line == gradient_last_line) ? gradient_line : gradient_line + 12'd1;
 
+  assign search_macro[0] = search_line[1:0] - 2'd3;
+  assign search_macro[1] = search_line[1:0] - 2'd2;
+  assign search_macro[2] = search_line[1:0] - 2'd1;
+  assign gradient_macro[0] = gradient_above[1:0];
+  assign gradient_macro[1] = gradient_line[1:0];
+  assign gradient_macro[2] = gradient_below[1:0];
+
   always_ff @(posedge clock) begin
     if (advance & search_restart) begin
-      search_macro[0] <= search_line[1:0] - 2'd3;
-      search_macro[1] <= search_line[1:0] - 2'd2;
-      search_macro[2] <= search_line[1:0] - 2'd1;
+      for (int row = 0; row < 3; row++) begin
+        search_select[row] <= 4'(1) << search_macro[row];
+      end
+      search_uses <= (4'(1) << search_macro[0]) | (4'(1) << search_macro[1]) | (4'(1) << search_macro[2]);
     end
     if (advance & gradient_restart) begin
-      gradient_macro[0] <= gradient_above[1:0];
-      gradient_macro[1] <= gradient_line[1:0];
-      gradient_macro[2] <= gradient_below[1:0];
+      for (int row = 0; row < 3; row++) begin
+        gradient_select[row] <= 4'(1) << gradient_macro[row];
+      end
+      gradient_uses <= (4'(1) << gradient_macro[0]) | (4'(1) << gradient_macro[1]) | (4'(1) << gradient_macro[2]);
     end
   end
 
@@ -180,14 +195,29 @@ module tms_cur_ring #(
   logic [29:0] search_pixels;
   logic        search_finished;
 
+  // Landing words, shared by both streams
+  // A search read lands in the cycle after phase 1 and a gradient read in the
+  // cycle after phase 2, so the phase picks the rows to assemble.
+  logic [3:0]  landing_select [3];
+  logic [89:0] landing_words;
+
   always_comb begin
     for (int row = 0; row < 3; row++) begin
-      search_words[row*30 +: 30] = macro_data[search_macro[row]];
+      landing_select[row] = (phase == 2'd2) ? search_select[row] : gradient_select[row];
+    end
+    landing_words = '0;
+    for (int row = 0; row < 3; row++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        landing_words[row*30 +: 30] = landing_words[row*30 +: 30] | (macro_data[slot] & {30{landing_select[row][slot]}});
+      end
     end
   end
 
+  assign search_words = landing_words;
+
   tms_read_stream #(.ROWS(3)) u_search_stream (
     .clock        (clock),
+    .test_enable  (test_enable),
     .reset        (reset),
     .advance      (advance),
     .restart      (search_restart),
@@ -210,14 +240,11 @@ module tms_cur_ring #(
   logic [29:0] gradient_pixels;
   logic        gradient_finished;
 
-  always_comb begin
-    for (int row = 0; row < 3; row++) begin
-      gradient_words[row*30 +: 30] = macro_data[gradient_macro[row]];
-    end
-  end
+  assign gradient_words = landing_words;
 
   tms_read_stream #(.ROWS(3)) u_gradient_stream (
     .clock        (clock),
+    .test_enable  (test_enable),
     .reset        (reset),
     .advance      (advance),
     .restart      (gradient_restart),
@@ -252,8 +279,8 @@ module tms_cur_ring #(
     logic [10:0] ram_address;
 
     assign write_hit[i] = write_issue & (write_macro == 2'(i));
-    assign search_hit[i] = search_request & ((search_macro[0] == 2'(i)) | (search_macro[1] == 2'(i)) | (search_macro[2] == 2'(i)));
-    assign gradient_hit[i] = gradient_request & ((gradient_macro[0] == 2'(i)) | (gradient_macro[1] == 2'(i)) | (gradient_macro[2] == 2'(i)));
+    assign search_hit[i] = search_request & search_uses[i];
+    assign gradient_hit[i] = gradient_request & gradient_uses[i];
     assign enable = write_hit[i] | search_hit[i] | gradient_hit[i];
 
     // Address by phase
@@ -306,9 +333,9 @@ module tms_cur_ring #(
       end
       for (int row = 0; row < 3; row++) begin
         // a write never lands on a word that the gradient stream has still to read
-        assert (!(write_issue && (gradient_macro[row] == write_macro) && !gradient_finished && (gradient_address <= write_address)));
+        assert (!(write_issue && gradient_select[row][write_macro] && !gradient_finished && (gradient_address <= write_address)));
         // a read never runs ahead of the writer on the line being filled
-        assert (!(search_request && filling && (search_macro[row] == filling_macro) && (search_address >= filling_address)));
+        assert (!(search_request && filling && search_select[row][filling_macro] && (search_address >= filling_address)));
       end
     end
   end

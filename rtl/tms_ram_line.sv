@@ -1,5 +1,5 @@
 // ============================================================================
-// tms_ram_line.sv : line RAM wrapper with held read data
+// tms_ram_line.sv : line RAM wrapper
 // ============================================================================
 
 module tms_ram_line (
@@ -11,45 +11,19 @@ module tms_ram_line (
   output logic [29:0] read_data
 );
 
-  // Input registers
-  // Every macro input comes from a register beside the macro, because the
-  // requests are decoded up to 190 um away along the RAM wall.
-  logic        macro_enable;
-  logic        macro_write;
-  logic [10:0] macro_address;
-  logic [29:0] macro_write_data;
-
-  always_ff @(posedge clock) begin
-    macro_enable <= enable;
-    macro_write <= write;
-    macro_address <= address;
-    macro_write_data <= write_data;
-  end
-
+  // The read word is valid only in the cycle after its read, and the stream
+  // that issued the read takes it into its row buffer in that cycle.
   logic [38:0] macro_read;
 
   fakeram7_2048x39 u_macro (
     .clk     (clock),
-    .ce_in   (macro_enable),
-    .we_in   (macro_write),
-    .addr_in (macro_address),
-    .wd_in   ({9'd0, macro_write_data}),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   ({9'd0, write_data}),
     .rd_out  (macro_read)
   );
 
-  // Read capture
-  // The macro output is valid only until its next edge, so the word is taken
-  // into a local register in the cycle after the read and held there.
-  logic read_pending;
-
-  always_ff @(posedge clock) begin
-    read_pending <= macro_enable & ~macro_write;
-  end
-
-  always_ff @(posedge clock) begin
-    if (read_pending) begin
-      read_data <= macro_read[29:0];
-    end
-  end
+  assign read_data = macro_read[29:0];
 
 endmodule

@@ -7,6 +7,7 @@ module tms_read_stream #(
 ) (
   input  logic                 clock,
   input  logic                 reset,
+  input  logic                 test_enable,
   input  logic                 advance,
   input  logic                 restart,
   input  logic [11:0]          last_pixel,
@@ -21,22 +22,23 @@ module tms_read_stream #(
   output logic [ROWS*10-1:0]   pixel
 );
 
-  // Word buffer, three words per row
-  logic [ROWS*30-1:0] buffer [3];
+  // Word buffer, two words per row
+  // A read lands in the cycle after it, so a word is usable two cycles after
+  // its read. Two words then cover the wait of up to two cycles for the
+  // stream's phase, and a third would only hold more of the line.
+  logic [1:0][ROWS*30-1:0] buffer;
 
   logic [10:0] issue_word;
   logic [11:0] issue_pixel;
   logic [11:0] line_last_pixel;
   logic [11:0] pop_index;
   logic [1:0]  pop_offset;
-  logic [1:0]  pop_slot;
-  logic [1:0]  land_slot;
+  logic        pop_slot;
+  logic        land_slot;
   logic [1:0]  words_owned;
   logic [1:0]  words_landed;
   logic        issued_all;
-  logic        landing_1;
-  logic        landing_2;
-  logic        landing_3;
+  logic        landing;
   logic        at_end;
 
   // Pop and word release
@@ -47,50 +49,42 @@ module tms_read_stream #(
   assign word_done = pop_now & ~at_end & (pop_offset == 2'd2);
 
   // Read issue
-  // A word is read in the stream's phase while fewer than three words are
+  // A word is read in the stream's phase while fewer than two words are
   // held or in flight, counting the word that this cycle's pop releases.
   // The pop enters last, so the test of the count runs from flops.
-  assign read_request = advance & phase_hit & ~restart & ~issued_all & ((words_owned != 2'd3) | word_done);
+  assign read_request = advance & phase_hit & ~restart & ~issued_all & ((words_owned != 2'd2) | word_done);
   assign read_address = issue_word;
 
-  // Read of the previous cycle
-  logic request_q;
-
+  // Landing in the cycle after the read
   always_ff @(posedge clock) begin
     if (reset | (advance & restart)) begin
-      request_q <= 1'b0;
+      landing <= 1'b0;
     end else begin
-      request_q <= read_request;
+      landing <= read_request;
     end
   end
 
-  // Landing three cycles after the read: input register, macro, capture
-  always_ff @(posedge clock) begin
-    if (reset | (advance & restart)) begin
-      landing_1 <= 1'b0;
-      landing_2 <= 1'b0;
-      landing_3 <= 1'b0;
-    end else begin
-      landing_1 <= read_request;
-      landing_2 <= landing_1;
-      landing_3 <= landing_2;
-    end
-  end
+  // Each word register has its own clock gate, which opens for its landing
+  // and, as every gate does, through reset.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_word
+    logic word_clock;
 
-  always_ff @(posedge clock) begin
-    if (landing_3) begin
-      buffer[land_slot] <= word_data;
+    tms_clock_gate u_gate (
+      .clock       (clock),
+      .enable      ((landing & (land_slot == 1'(slot))) | reset),
+      .test_enable (test_enable),
+      .gated_clock (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      buffer[slot] <= word_data;
     end
   end
 
   // Counters
-  logic       issued_next;
-  logic [1:0] next_slot_land;
-  logic [1:0] next_slot_pop;
+  logic issued_next;
 
   assign issued_next = {1'b0, issue_pixel} + 13'd3 > {1'b0, line_last_pixel};
-  assign next_slot_land = (land_slot == 2'd2) ? 2'd0 : land_slot + 2'd1;
-  assign next_slot_pop = (pop_slot == 2'd2) ? 2'd0 : pop_slot + 2'd1;
 
   always_ff @(posedge clock) begin
     if (reset | (advance & restart)) begin
@@ -100,24 +94,21 @@ module tms_read_stream #(
       at_end <= ~reset & (last_pixel == 12'd0);
       pop_index <= 12'd0;
       pop_offset <= 2'd0;
-      pop_slot <= 2'd0;
-      land_slot <= 2'd0;
+      pop_slot <= 1'b0;
+      land_slot <= 1'b0;
       words_owned <= 2'd0;
       words_landed <= 2'd0;
     end else begin
       // Address counters step a cycle after their read, which is early
       // enough, because reads of one stream are three advanced cycles apart.
-      if (request_q) begin
+      if (landing) begin
         issue_word <= issue_word + 11'd1;
         issue_pixel <= issue_pixel + 12'd3;
+        land_slot <= ~land_slot;
       end
 
       if (read_request) begin
         issued_all <= issued_next;
-      end
-
-      if (landing_3) begin
-        land_slot <= next_slot_land;
       end
 
       if (pop_now & ~at_end) begin
@@ -127,11 +118,11 @@ module tms_read_stream #(
       end
 
       if (word_done) begin
-        pop_slot <= next_slot_pop;
+        pop_slot <= ~pop_slot;
       end
 
       words_owned <= words_owned + {1'b0, read_request} - {1'b0, word_done};
-      words_landed <= words_landed + {1'b0, landing_3} - {1'b0, word_done};
+      words_landed <= words_landed + {1'b0, landing} - {1'b0, word_done};
     end
   end
 
@@ -142,11 +133,11 @@ module tms_read_stream #(
   end
 
   // Readiness
-  function automatic logic primed_state(input logic [1:0] landed, input logic [1:0] offset,
-                                        input logic [1:0] owned, input logic issued);
-    logic [3:0] pixels;
-    pixels = {landed, 1'b0} + {2'd0, landed} - {2'd0, offset};
-    return (pixels >= 4'd6) | ((pixels >= 4'd3) & (owned != landed)) | (issued & (owned == landed) & (landed != 2'd0));
+  // Primed means one pixel a cycle can be popped from now on: two words
+  // landed, one landed with the next in flight, or the rest of the line held.
+  function automatic logic primed_state(input logic [1:0] landed, input logic [1:0] owned,
+                                        input logic issued);
+    return (landed == 2'd2) | ((landed == 2'd1) & (owned != landed)) | (issued & (owned == landed) & (landed != 2'd0));
   endfunction
 
   assign ready = words_landed != 2'd0;
@@ -156,22 +147,20 @@ module tms_read_stream #(
   // The state after this cycle is formed from flops for a pop and for none,
   // and the pop selects one, so the flag is exact and the admission of a
   // line does not wait behind the word counters.
-  logic       release_pop;
-  logic       request_hold;
-  logic       request_pop;
-  logic [1:0] offset_pop;
-  logic       primed_hold;
-  logic       primed_pop;
+  logic release_pop;
+  logic request_hold;
+  logic request_pop;
+  logic primed_hold;
+  logic primed_pop;
 
   assign release_pop = ~at_end & (pop_offset == 2'd2);
-  assign request_hold = advance & phase_hit & ~restart & ~issued_all & (words_owned != 2'd3);
-  assign request_pop = advance & phase_hit & ~restart & ~issued_all & ((words_owned != 2'd3) | release_pop);
-  assign offset_pop = at_end ? pop_offset : (pop_offset == 2'd2) ? 2'd0 : pop_offset + 2'd1;
+  assign request_hold = advance & phase_hit & ~restart & ~issued_all & (words_owned != 2'd2);
+  assign request_pop = advance & phase_hit & ~restart & ~issued_all & ((words_owned != 2'd2) | release_pop);
 
-  assign primed_hold = primed_state(words_landed + {1'b0, landing_3}, pop_offset,
+  assign primed_hold = primed_state(words_landed + {1'b0, landing},
                                     words_owned + {1'b0, request_hold},
                                     request_hold ? issued_next : issued_all);
-  assign primed_pop = primed_state(words_landed + {1'b0, landing_3} - {1'b0, release_pop}, offset_pop,
+  assign primed_pop = primed_state(words_landed + {1'b0, landing} - {1'b0, release_pop},
                                    words_owned + {1'b0, request_pop} - {1'b0, release_pop},
                                    request_pop ? issued_next : issued_all);
 
@@ -201,7 +190,9 @@ module tms_read_stream #(
     end
     if (!reset && reset_seen) begin
       // the registered flag follows the counters
-      assert (primed == primed_state(words_landed, pop_offset, words_owned, issued_all));
+      assert (primed == primed_state(words_landed, words_owned, issued_all));
+      // never more than two words held or in flight
+      assert (words_owned <= 2'd2);
     end
   end
 

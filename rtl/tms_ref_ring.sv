@@ -5,6 +5,7 @@
 module tms_ref_ring (
   input  logic        clock,
   input  logic        clock_pipe,
+  input  logic        test_enable,
   input  logic        reset,
   input  logic        advance,
   input  logic [1:0]  phase,
@@ -42,14 +43,13 @@ module tms_ref_ring (
   // Row placement
   // Consecutive lines sit in consecutive slots, so row r of a stream reads
   // the slot of its first row plus r. Rows beyond the frame repeat its edge
-  // line and read no macro of their own.
-  logic [2:0] search_first;
-  logic [2:0] search_top;
-  logic [2:0] search_bottom;
+  // line and read no macro of their own. Each row's slot is held one-hot
+  // from the restart, so the row select is an AND-OR of the eight macros.
+  logic [7:0] search_select [6];
+  logic [7:0] search_uses;
   logic       search_reads;
-  logic [2:0] compensate_first;
-  logic [2:0] compensate_top;
-  logic [2:0] compensate_bottom;
+  logic [7:0] compensate_select [5];
+  logic [7:0] compensate_uses;
   logic       compensate_reads;
 
   logic signed [13:0] search_row0;
@@ -66,17 +66,60 @@ module tms_ref_ring (
   assign compensate_row4 = $signed({2'b00, compensate_line}) + 14'sd2;
   assign compensate_limit = $signed({2'b00, compensate_last_line});
 
+  logic [2:0] search_first;
+  logic [2:0] search_top;
+  logic [2:0] search_bottom;
+  logic [2:0] compensate_first;
+  logic [2:0] compensate_top;
+  logic [2:0] compensate_bottom;
+
+  assign search_first = search_base + search_row0[2:0];
+  assign search_top = (search_row0 < 0) ? 3'(-search_row0) : 3'd0;
+  assign search_bottom = (search_row5 > search_limit) ? 3'd5 - 3'(search_row5 - search_limit) : 3'd5;
+  assign compensate_first = compensate_base + compensate_row0[2:0];
+  assign compensate_top = (compensate_row0 < 0) ? 3'(-compensate_row0) : 3'd0;
+  assign compensate_bottom = (compensate_row4 > compensate_limit) ? 3'd4 - 3'(compensate_row4 - compensate_limit) : 3'd4;
+
+  function automatic logic [7:0] row_select(input logic [2:0] first, input logic [2:0] top,
+                                            input logic [2:0] bottom, input int row);
+    logic [2:0] row_index;
+    if (3'(row) < top) begin
+      row_index = top;
+    end else if (3'(row) > bottom) begin
+      row_index = bottom;
+    end else begin
+      row_index = 3'(row);
+    end
+    return 8'(1) << (first + row_index);
+  endfunction
+
+  logic [7:0] search_select_next [6];
+  logic [7:0] search_uses_next;
+  logic [7:0] compensate_select_next [5];
+  logic [7:0] compensate_uses_next;
+
+  always_comb begin
+    search_uses_next = '0;
+    for (int row = 0; row < 6; row++) begin
+      search_select_next[row] = row_select(search_first, search_top, search_bottom, row);
+      search_uses_next = search_uses_next | search_select_next[row];
+    end
+    compensate_uses_next = '0;
+    for (int row = 0; row < 5; row++) begin
+      compensate_select_next[row] = row_select(compensate_first, compensate_top, compensate_bottom, row);
+      compensate_uses_next = compensate_uses_next | compensate_select_next[row];
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (advance & search_restart) begin
-      search_first <= search_base + search_row0[2:0];
-      search_top <= (search_row0 < 0) ? 3'(-search_row0) : 3'd0;
-      search_bottom <= (search_row5 > search_limit) ? 3'd5 - 3'(search_row5 - search_limit) : 3'd5;
+      search_select <= search_select_next;
+      search_uses <= search_uses_next;
       search_reads <= ~search_dummy;
     end
     if (advance & compensate_restart) begin
-      compensate_first <= compensate_base + compensate_row0[2:0];
-      compensate_top <= (compensate_row0 < 0) ? 3'(-compensate_row0) : 3'd0;
-      compensate_bottom <= (compensate_row4 > compensate_limit) ? 3'd4 - 3'(compensate_row4 - compensate_limit) : 3'd4;
+      compensate_select <= compensate_select_next;
+      compensate_uses <= compensate_uses_next;
       compensate_reads <= ~compensate_dummy;
     end
   end
@@ -88,24 +131,33 @@ module tms_ref_ring (
   logic [59:0]  search_pixels;
   logic         search_finished;
 
+  // Landing words, shared by both streams
+  // A search read lands in the cycle after phase 1 and a compensation read
+  // in the cycle after phase 2, so the phase picks the rows to assemble.
+  logic [7:0]   landing_select [6];
+  logic [179:0] landing_words;
+
   always_comb begin
     for (int row = 0; row < 6; row++) begin
-      logic [2:0] row_index;
-      logic [2:0] row_slot;
-      if (3'(row) < search_top) begin
-        row_index = search_top;
-      end else if (3'(row) > search_bottom) begin
-        row_index = search_bottom;
+      if (phase == 2'd2 || row == 5) begin
+        landing_select[row] = search_select[row];
       end else begin
-        row_index = 3'(row);
+        landing_select[row] = compensate_select[row];
       end
-      row_slot = search_first + row_index;
-      search_words[row*30 +: 30] = macro_data[row_slot];
+    end
+    landing_words = '0;
+    for (int row = 0; row < 6; row++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        landing_words[row*30 +: 30] = landing_words[row*30 +: 30] | (macro_data[slot] & {30{landing_select[row][slot]}});
+      end
     end
   end
 
+  assign search_words = landing_words;
+
   tms_read_stream #(.ROWS(6)) u_search_stream (
     .clock        (clock),
+    .test_enable  (test_enable),
     .reset        (reset),
     .advance      (advance),
     .restart      (search_restart),
@@ -128,24 +180,11 @@ module tms_ref_ring (
   logic [49:0]  compensate_pixels;
   logic         compensate_finished;
 
-  always_comb begin
-    for (int row = 0; row < 5; row++) begin
-      logic [2:0] row_index;
-      logic [2:0] row_slot;
-      if (3'(row) < compensate_top) begin
-        row_index = compensate_top;
-      end else if (3'(row) > compensate_bottom) begin
-        row_index = compensate_bottom;
-      end else begin
-        row_index = 3'(row);
-      end
-      row_slot = compensate_first + row_index;
-      compensate_words[row*30 +: 30] = macro_data[row_slot];
-    end
-  end
+  assign compensate_words = landing_words[149:0];
 
   tms_read_stream #(.ROWS(5)) u_compensate_stream (
     .clock        (clock),
+    .test_enable  (test_enable),
     .reset        (reset),
     .advance      (advance),
     .restart      (compensate_restart),
@@ -173,21 +212,12 @@ module tms_ref_ring (
   logic [7:0] write_hit;
   logic [7:0] search_hit;
   logic [7:0] compensate_hit;
-  logic [7:0] search_uses;
-  logic [7:0] compensate_uses;
 
   for (genvar i = 0; i < 8; i++) begin : g_line
     logic        enable;
     logic [10:0] ram_address;
-    logic [2:0]  search_offset;
-    logic [2:0]  compensate_offset;
-
-    assign search_offset = 3'(i) - search_first;
-    assign compensate_offset = 3'(i) - compensate_first;
 
     assign write_hit[i] = write_valid & (write_slot == 3'(i));
-    assign search_uses[i] = (search_offset >= search_top) & (search_offset <= search_bottom);
-    assign compensate_uses[i] = (compensate_offset >= compensate_top) & (compensate_offset <= compensate_bottom);
     assign search_hit[i] = search_request & search_reads & search_uses[i];
     assign compensate_hit[i] = compensate_request & compensate_reads & compensate_uses[i];
     assign enable = write_hit[i] | search_hit[i] | compensate_hit[i];
