@@ -79,23 +79,25 @@ module tms_ref_in (
   end
 
   // Frame tracking
+  // Pixels and lines count down from the claimed last ones. The end-of-line
+  // and last-line flags are set a beat ahead to keep the compares off the
+  // counters' next-state logic.
   logic        in_frame;
   logic [10:0] word;
-  logic [11:0] beat_pixel;
+  logic [11:0] pixels_left;
   logic [11:0] last_pixel;
-  logic [11:0] line;
-  logic [11:0] last_line;
+  logic [11:0] lines_left;
+  logic        final_beat;
+  logic        final_line;
   logic [2:0]  slot;
   logic [7:0]  slot_used;
   logic        drop;
   logic        start;
-  logic        line_end;
   assign drop = head_valid & ~in_frame & ~head_start;
   assign start = head_valid & ~in_frame & head_start & claim;
   assign write_valid = head_valid & in_frame & ((word != 11'd0) | ~slot_used[slot]);
   assign write_slot = slot;
   assign write_address = word;
-  assign line_end = write_valid & ({1'b0, beat_pixel} + 13'd2 >= {1'b0, last_pixel});
   assign pop = drop | write_valid;
   assign started = start;
 
@@ -103,8 +105,10 @@ module tms_ref_in (
     if (reset) begin
       in_frame <= 1'b0;
       word <= 11'd0;
-      beat_pixel <= 12'd0;
-      line <= 12'd0;
+      pixels_left <= 12'd0;
+      final_beat <= 1'b0;
+      lines_left <= 12'd0;
+      final_line <= 1'b0;
       slot <= 3'd0;
       base_slot <= 3'd0;
       lines_done <= 13'd0;
@@ -113,22 +117,27 @@ module tms_ref_in (
         in_frame <= 1'b1;
         base_slot <= slot;
         lines_done <= 13'd0;
-        line <= 12'd0;
+        lines_left <= claim_last_line;
+        final_line <= claim_last_line == 12'd0;
         word <= 11'd0;
-        beat_pixel <= 12'd0;
+        pixels_left <= claim_last_pixel;
+        final_beat <= claim_last_pixel <= 12'd2;
       end else if (write_valid) begin
-        if (line_end) begin
+        if (final_beat) begin
           word <= 11'd0;
-          beat_pixel <= 12'd0;
+          pixels_left <= last_pixel;
+          final_beat <= last_pixel <= 12'd2;
           slot <= slot + 3'd1;
-          line <= line + 12'd1;
+          lines_left <= lines_left - 12'd1;
+          final_line <= lines_left == 12'd1;
           lines_done <= lines_done + 13'd1;
-          if (line == last_line) begin
+          if (final_line) begin
             in_frame <= 1'b0;
           end
         end else begin
           word <= word + 11'd1;
-          beat_pixel <= beat_pixel + 12'd3;
+          pixels_left <= pixels_left - 12'd3;
+          final_beat <= pixels_left <= 12'd5;
         end
       end
     end
@@ -137,7 +146,6 @@ module tms_ref_in (
   always_ff @(posedge clock) begin
     if (start) begin
       last_pixel <= claim_last_pixel;
-      last_line <= claim_last_line;
     end
   end
 
