@@ -55,7 +55,8 @@
       "+test=gap",
       "+test=borders",
       "+test=misframe",
-      "+test=stalls +seed=3"
+      "+test=stalls +seed=3",
+      "+test=phases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -167,7 +167,15 @@ The compensation stream runs 18 cycles behind the input, because the vector
 of block bx leaves the search (4 cycles) and the winner (3 cycles) 16 cycles
 after column 8·bx arrives, and the reference window must be filled with
 ``SEARCH_X`` + 1 columns ahead of the first column. The same delay serves
-every ``SEARCH_X`` up to 8.
+every ``SEARCH_X`` up to 8. The winner compares groups of four with one
+register a level, so its three stages hold up to 64 candidates (51 at
+``SEARCH_X`` = 8).
+
+D is an interface figure. The neighbouring block delays chroma by a fixed
+amount that matches 3·L + 40, so D = 40 is kept at every ``SEARCH_X`` and in
+every release. The goal ``latency_d_cycles`` of ``signoff/tms.toml`` pins the
+measured latency beyond three lines to exactly 40 cycles. The workload run
+gives 472 cycles at L = 144 for ``SEARCH_X`` = 4 to 8 (run r13).
 
 3.2 Advance
 -----------
@@ -268,14 +276,37 @@ Each read stream buffers its words, fetches ahead of use and is filled before
 its line starts. The phase offset of zero to two cycles is absorbed by those
 buffers and is counted in D.
 
+A read is issued in the stream's phase and drives the macro directly, without
+a register beside it. The macro's output is valid only in the cycle after the
+read, and the stream takes it in that cycle into a word register beside the
+pin channel. The landing runs on the ungated clock, so a stall in that cycle
+does not lose the word. A word is therefore usable two cycles after its read
+(U = 2). A stream restarts only once the reads of its line are all issued, so
+no read falls in a restart cycle, and the first read of a line uses the slots
+of that line.
+
+Each stream holds two words of every macro of its ring, in registers beside
+the macro's pin channel, and each row then selects its macro. The count of
+two follows from the pops. Pops take one pixel a cycle and three pixels a word,
+so the next word is needed three cycles after a word starts. A word is
+released in the cycle of its last pop, and a read may issue in that cycle. It
+then waits up to two cycles for its phase. With S words the read of word k + 1
+can issue once word k + 1 − S is done and issues no later than
+t − 3·(S − 2) + 1, where t is the first pop of word k. It must be usable at
+t + 3, so S = 2 needs U ≤ 2 and S = 3 needs U ≤ 5. A stream is primed, and a
+line may start on it, when two words are landed, or one is landed and the
+next is in flight, or the rest of the line is landed.
+
 4.3 Current ring
 ----------------
 
 Line y of a frame is stored in macro y mod 4, which continues across frames
 because H is a multiple of 4. The incoming line overwrites line y − 4 after the
 gradient stream of output line y − 3 has read each word of it, through a
-write-behind delay of at most 48 pixels. The search of line y reads lines
-y − 1 to y − 3 from the ring and takes line y from the input.
+write-behind delay of 20 pixels. The delay depends on D. It is the
+compensation offset of 18 cycles plus two, and it follows that offset if D
+changes. The search of line y reads lines y − 1 to y − 3 from the ring and
+takes line y from the input.
 
 4.4 Reference ring
 ------------------
@@ -287,6 +318,11 @@ reference lines y − 4 to y + 1 on the last line of each block row, and the
 compensation reads lines y − 5 to y − 1 on every line. After output line o,
 for o ≥ 2, reference line o − 2 is released. After output line H − 1, lines
 H − 2 and H − 1 are released too. A line is written only into a released slot.
+
+The arriving words are registered once at the ring's write port, because
+they travel from the south edge to every macro of the wall. A line therefore
+counts as complete one cycle before its last word is written. No stream reads
+it before the admission register and a restart have followed.
 
 4.5 Vector store
 ----------------

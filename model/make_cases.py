@@ -407,6 +407,26 @@ def case_stalls():
     return {"": s}
 
 
+def case_phases():
+    narrow = Scene(111, 72, 8, motion=(3, 1),
+                   objects=[((6, 20), (1, 14), (1, -3)), ((4, 12), (3, 50), (0, 2))])
+    wide = Scene(112, 96, 8, motion=(-2, -1),
+                 objects=[((6, 24), (1, 20), (-1, 4)), ((4, 16), (4, 66), (1, -2))])
+    s = Stream()
+
+    # line periods of 88 and 112 cycles, one more than a multiple of three
+    s.setup(72, 8, 1, 2, shifts(1, 1, 2), CURVE_A)
+    s.frame(narrow.picture(0))
+    s.config(0x2, [control(0, 2)])
+    closed_loop(s, narrow, 1, 1)
+
+    s.setup(96, 8, 1, 3, shifts(0, 2, 1), CURVE_C)
+    s.frame(wide.picture(0))
+    s.config(0x2, [control(0, 3)])
+    closed_loop(s, wide, 1, 1)
+    return {"": s}
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "widths": case_widths,
@@ -418,6 +438,7 @@ CASE_BUILDERS = {
     "borders": case_borders,
     "misframe": case_misframe,
     "stalls": case_stalls,
+    "phases": case_phases,
 }
 
 

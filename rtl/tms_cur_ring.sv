@@ -188,34 +188,28 @@ module tms_cur_ring #(
     end
   end
 
-  // Search stream
-  logic        search_request;
-  logic [10:0] search_address;
-  logic [89:0] search_words;
-  logic [29:0] search_pixels;
-  logic        search_finished;
-
-  // Landing words, shared by both streams
-  // A search read lands in the cycle after phase 1 and a gradient read in the
-  // cycle after phase 2, so the phase picks the rows to assemble.
-  logic [3:0]  landing_select [3];
-  logic [89:0] landing_words;
+  // Stream inputs
+  logic [119:0] slot_data;
+  logic [11:0]  search_rows;
+  logic [11:0]  gradient_rows;
 
   always_comb begin
-    for (int row = 0; row < 3; row++) begin
-      landing_select[row] = (phase == 2'd2) ? search_select[row] : gradient_select[row];
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_data[slot*30 +: 30] = macro_data[slot];
     end
-    landing_words = '0;
     for (int row = 0; row < 3; row++) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        landing_words[row*30 +: 30] = landing_words[row*30 +: 30] | (macro_data[slot] & {30{landing_select[row][slot]}});
-      end
+      search_rows[row*4 +: 4] = search_select[row];
+      gradient_rows[row*4 +: 4] = gradient_select[row];
     end
   end
 
-  assign search_words = landing_words;
+  // Search stream
+  logic        search_request;
+  logic [10:0] search_address;
+  logic [29:0] search_pixels;
+  logic        search_finished;
 
-  tms_read_stream #(.ROWS(3)) u_search_stream (
+  tms_read_stream #(.ROWS(3), .SLOTS(4)) u_search_stream (
     .clock        (clock),
     .test_enable  (test_enable),
     .reset        (reset),
@@ -225,7 +219,8 @@ module tms_cur_ring #(
     .phase_hit    (phase == 2'd1),
     .read_request (search_request),
     .read_address (search_address),
-    .word_data    (search_words),
+    .slot_data    (slot_data),
+    .row_select   (search_rows),
     .pop          (search_pop),
     .ready        (search_ready),
     .primed       (search_primed),
@@ -236,13 +231,10 @@ module tms_cur_ring #(
   // Gradient stream
   logic        gradient_request;
   logic [10:0] gradient_address;
-  logic [89:0] gradient_words;
   logic [29:0] gradient_pixels;
   logic        gradient_finished;
 
-  assign gradient_words = landing_words;
-
-  tms_read_stream #(.ROWS(3)) u_gradient_stream (
+  tms_read_stream #(.ROWS(3), .SLOTS(4)) u_gradient_stream (
     .clock        (clock),
     .test_enable  (test_enable),
     .reset        (reset),
@@ -252,7 +244,8 @@ module tms_cur_ring #(
     .phase_hit    (phase == 2'd2),
     .read_request (gradient_request),
     .read_address (gradient_address),
-    .word_data    (gradient_words),
+    .slot_data    (slot_data),
+    .row_select   (gradient_rows),
     .pop          (gradient_pop),
     .ready        (gradient_ready),
     .primed       (gradient_primed),

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module tms_read_stream #(
-  parameter int ROWS = 3
+  parameter int ROWS  = 3,
+  parameter int SLOTS = 4
 ) (
   input  logic                 clock,
   input  logic                 reset,
@@ -14,7 +15,8 @@ module tms_read_stream #(
   input  logic                 phase_hit,
   output logic                 read_request,
   output logic [10:0]          read_address,
-  input  logic [ROWS*30-1:0]   word_data,
+  input  logic [SLOTS*30-1:0]  slot_data,
+  input  logic [ROWS*SLOTS-1:0] row_select,
   input  logic                 pop,
   output logic                 ready,
   output logic                 primed,
@@ -22,11 +24,13 @@ module tms_read_stream #(
   output logic [ROWS*10-1:0]   pixel
 );
 
-  // Word buffer, two words per row
+  // Word buffer, two words per macro
   // A read lands in the cycle after it, so a word is usable two cycles after
   // its read. Two words then cover the wait of up to two cycles for the
-  // stream's phase, and a third would only hold more of the line.
-  logic [1:0][ROWS*30-1:0] buffer;
+  // stream's phase, and a third would only hold more of the line. The words
+  // are kept by macro and not by row, so each register takes its macro's
+  // output directly beside the pin channel, and the row select follows.
+  logic [1:0][SLOTS-1:0][29:0] buffer;
 
   logic [10:0] issue_word;
   logic [11:0] issue_pixel;
@@ -51,8 +55,12 @@ module tms_read_stream #(
   // Read issue
   // A word is read in the stream's phase while fewer than two words are
   // held or in flight, counting the word that this cycle's pop releases.
-  // The pop enters last, so the test of the count runs from flops.
-  assign read_request = advance & phase_hit & ~restart & ~issued_all & ((words_owned != 2'd2) | word_done);
+  // The pop enters last, so the test of the count runs from flops. The
+  // restart is left out, because it arrives late from the sequencer and the
+  // request drives the macro enables. A line restarts only once its reads
+  // are all issued, and a read in a restart cycle would be dropped anyway,
+  // since the restart clears its landing.
+  assign read_request = advance & phase_hit & ~issued_all & ((words_owned != 2'd2) | (pop & ~at_end & (pop_offset == 2'd2)));
   assign read_address = issue_word;
 
   // Landing in the cycle after the read
@@ -64,20 +72,23 @@ module tms_read_stream #(
     end
   end
 
-  // Each word register has its own clock gate, which opens for its landing
-  // and, as every gate does, through reset.
-  for (genvar slot = 0; slot < 2; slot++) begin : g_word
+  // One clock gate for each word, which opens for its landing and, as every
+  // gate does, through reset. Macros that no row uses land a word too, which
+  // no row select passes on.
+  for (genvar word = 0; word < 2; word++) begin : g_word
     logic word_clock;
 
     tms_clock_gate u_gate (
       .clock       (clock),
-      .enable      ((landing & (land_slot == 1'(slot))) | reset),
+      .enable      ((landing & (land_slot == 1'(word))) | reset),
       .test_enable (test_enable),
       .gated_clock (word_clock)
     );
 
     always_ff @(posedge word_clock) begin
-      buffer[slot] <= word_data;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        buffer[word][slot] <= slot_data[slot*30 +: 30];
+      end
     end
   end
 
@@ -187,6 +198,8 @@ module tms_read_stream #(
     if (!reset) begin
       // every pop finds its word landed
       assert (!(pop_now && !ready));
+      // no read is issued in a restart cycle
+      assert (!(advance && restart && read_request));
     end
     if (!reset && reset_seen) begin
       // the registered flag follows the counters
@@ -196,14 +209,18 @@ module tms_read_stream #(
     end
   end
 
-  // Pixel select
-  logic [ROWS*30-1:0] current_word;
-
-  assign current_word = buffer[pop_slot];
+  // Pixel select, then the row's macro
+  logic [SLOTS-1:0][9:0] slot_pixel;
 
   always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_pixel[slot] = buffer[pop_slot][slot][pop_offset*10 +: 10];
+    end
+    pixel = '0;
     for (int row = 0; row < ROWS; row++) begin
-      pixel[row*10 +: 10] = current_word[row*30 + pop_offset*10 +: 10];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        pixel[row*10 +: 10] = pixel[row*10 +: 10] | (slot_pixel[slot] & {10{row_select[row*SLOTS + slot]}});
+      end
     end
   end
 

@@ -124,38 +124,30 @@ module tms_ref_ring (
     end
   end
 
-  // Search stream
-  logic         search_request;
-  logic [10:0]  search_address;
-  logic [179:0] search_words;
-  logic [59:0]  search_pixels;
-  logic         search_finished;
-
-  // Landing words, shared by both streams
-  // A search read lands in the cycle after phase 1 and a compensation read
-  // in the cycle after phase 2, so the phase picks the rows to assemble.
-  logic [7:0]   landing_select [6];
-  logic [179:0] landing_words;
+  // Stream inputs
+  logic [239:0] slot_data;
+  logic [47:0]  search_rows;
+  logic [39:0]  compensate_rows;
 
   always_comb begin
-    for (int row = 0; row < 6; row++) begin
-      if (phase == 2'd2 || row == 5) begin
-        landing_select[row] = search_select[row];
-      end else begin
-        landing_select[row] = compensate_select[row];
-      end
+    for (int slot = 0; slot < 8; slot++) begin
+      slot_data[slot*30 +: 30] = macro_data[slot];
     end
-    landing_words = '0;
     for (int row = 0; row < 6; row++) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        landing_words[row*30 +: 30] = landing_words[row*30 +: 30] | (macro_data[slot] & {30{landing_select[row][slot]}});
-      end
+      search_rows[row*8 +: 8] = search_select[row];
+    end
+    for (int row = 0; row < 5; row++) begin
+      compensate_rows[row*8 +: 8] = compensate_select[row];
     end
   end
 
-  assign search_words = landing_words;
+  // Search stream
+  logic         search_request;
+  logic [10:0]  search_address;
+  logic [59:0]  search_pixels;
+  logic         search_finished;
 
-  tms_read_stream #(.ROWS(6)) u_search_stream (
+  tms_read_stream #(.ROWS(6), .SLOTS(8)) u_search_stream (
     .clock        (clock),
     .test_enable  (test_enable),
     .reset        (reset),
@@ -165,7 +157,8 @@ module tms_ref_ring (
     .phase_hit    (phase == 2'd1),
     .read_request (search_request),
     .read_address (search_address),
-    .word_data    (search_words),
+    .slot_data    (slot_data),
+    .row_select   (search_rows),
     .pop          (search_pop),
     .ready        (search_ready),
     .primed       (search_primed),
@@ -176,13 +169,10 @@ module tms_ref_ring (
   // Compensation stream
   logic         compensate_request;
   logic [10:0]  compensate_address;
-  logic [149:0] compensate_words;
   logic [49:0]  compensate_pixels;
   logic         compensate_finished;
 
-  assign compensate_words = landing_words[149:0];
-
-  tms_read_stream #(.ROWS(5)) u_compensate_stream (
+  tms_read_stream #(.ROWS(5), .SLOTS(8)) u_compensate_stream (
     .clock        (clock),
     .test_enable  (test_enable),
     .reset        (reset),
@@ -192,7 +182,8 @@ module tms_ref_ring (
     .phase_hit    (phase == 2'd2),
     .read_request (compensate_request),
     .read_address (compensate_address),
-    .word_data    (compensate_words),
+    .slot_data    (slot_data),
+    .row_select   (compensate_rows),
     .pop          (compensate_pop),
     .ready        (compensate_ready),
     .primed       (compensate_primed),
@@ -206,6 +197,30 @@ module tms_ref_ring (
     compensate_column <= compensate_pixels;
   end
 
+  // Write port registers
+  // The arriving words come from the reference input at the south edge and
+  // go to every macro of the wall, so they are registered on the way, once
+  // for each pair of macros that shares a pin channel. A line counts as
+  // complete a cycle before its last word is written, and no stream reads it
+  // until the admission register and a restart have followed.
+  (* keep *) logic        write_valid_q [4];
+  (* keep *) logic [2:0]  write_slot_q [4];
+  (* keep *) logic [10:0] write_address_q [4];
+  (* keep *) logic [29:0] write_data_q [4];
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_write
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        write_valid_q[pair] <= 1'b0;
+      end else begin
+        write_valid_q[pair] <= write_valid;
+      end
+      write_slot_q[pair] <= write_slot;
+      write_address_q[pair] <= write_address;
+      write_data_q[pair] <= write_data;
+    end
+  end
+
   // Line RAMs
   // A line is written only into a free slot, which no read stream uses, so
   // the writes need no phase and run on every clock.
@@ -217,7 +232,7 @@ module tms_ref_ring (
     logic        enable;
     logic [10:0] ram_address;
 
-    assign write_hit[i] = write_valid & (write_slot == 3'(i));
+    assign write_hit[i] = write_valid_q[i/2] & (write_slot_q[i/2] == 3'(i));
     assign search_hit[i] = search_request & search_reads & search_uses[i];
     assign compensate_hit[i] = compensate_request & compensate_reads & compensate_uses[i];
     assign enable = write_hit[i] | search_hit[i] | compensate_hit[i];
@@ -227,7 +242,7 @@ module tms_ref_ring (
     // the enable.
     always_comb begin
       if (write_hit[i]) begin
-        ram_address = write_address;
+        ram_address = write_address_q[i/2];
       end else if (phase == 2'd1) begin
         ram_address = search_address;
       end else begin
@@ -240,7 +255,7 @@ module tms_ref_ring (
       .enable     (enable),
       .write      (write_hit[i]),
       .address    (ram_address),
-      .write_data (write_data),
+      .write_data (write_data_q[i/2]),
       .read_data  (macro_data[i])
     );
   end

@@ -49,3 +49,10 @@ name = "fakeram7_2048x39"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# D is an interface figure: the neighbouring chroma delay is set for 3·L + 40
+[[goal]]
+figure = "latency_d_cycles"
+value  = "bench_latency_cycles - 3 * bench_line_period_cycles"
+min    = 40
+max    = 40
