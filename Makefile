@@ -127,6 +127,12 @@ units: place
 	python3 flow/flat_units.py $(FLOW_DIR)/3_place.v --liberty $(UNIT_LIBS) > $(FLOW_DIR)/3_place_units.rpt
 	@sed -n '/^unit/,/^total/p' $(FLOW_DIR)/3_place_units.rpt
 
+# Placement density under the RAM wall, by RAM
+.PHONY: wall-density
+wall-density: place
+	$(OPENROAD) flow/wall_density.tcl > $(LOG_DIR)/wall_density.log 2>&1 || { tail -5 $(LOG_DIR)/wall_density.log; exit 1; }
+	@cat $(FLOW_DIR)/3_place_wall_density.rpt
+
 # A netlist with a buffer that drives no net must fail, naming that buffer
 units-bad:
 	@mkdir -p $(LOG_DIR)

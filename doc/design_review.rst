@@ -209,3 +209,130 @@ r12)                                                    with the same flow: 46.1
                                                         the spread over netlists remains unknown
 ======================================================  ==========================================
 
+
+4. Release 2.0
+==============
+
+Release 2.0 cuts the line rings and sets ``SEARCH_X`` again by the sizing rule.
+The plan of the change was read against the requirements and the two
+specifications by working concrete cases through it (V1 to V9), with no
+access to the RTL. Findings R12 to R15 of the plan of record are listed with
+them in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - A wider search adds a winner level, so D goes from 40 to 41. Every
+       check still passes, but the neighbour's chroma delay is set for
+       3·L + 40 and luma leaves one pixel late in both pipes.
+     - high
+     - The winner compares groups of four with one register a level, so its
+       three stages hold 64 candidates and D stays 40 at every setting. D is
+       stated as an interface figure (specification 3.1) and pinned by the
+       goal ``latency_d_cycles`` (minimum and maximum 40).
+     - ``+test=workload`` gives 472 cycles at L = 144 for ``SEARCH_X`` 4 to 8
+       (run r13); the goal is judged in every sign-off run and fails at 41.
+   * - R13
+     - Ring figures from the unit report need not show in the placed netlist,
+       and a search step costs at least 4,400 cells, so a flat cut of about
+       7,000 is needed before setting 5 beats setting 4.
+     - medium
+     - Cells are counted by unit in the flat netlists (``flow/flat_units.py``,
+       ``make units``), with release 1.1 counted the same way. Both settings
+       nearest 48,000 go through placement, clock tree and hold repair.
+     - Run r13 record: flat ring cells of both releases and the placed counts
+       of both settings.
+   * - R14
+     - A buffer sized for one D and a stage added later leaves it one pixel
+       short, so the input stalls once a line or a line is overwritten before
+       the gradient has read it.
+     - low
+     - D stays 40. The write-behind is tied to the compensation offset
+       (specification 4.3). The stream words follow from the read latency
+       and the phase wait, not from D (specification 4.2).
+     - ``+test=widths`` (64 and 4,096 pixels), ``+test=phases``, ``+test=gap``
+       and ``+test=stalls`` with the ring assertions of write after read.
+   * - R15
+     - At a width of 8 the search would read line y − 1 before the
+       write-behind has written it. The width is at least 64, so this is not
+       a fault.
+     - none
+     - None.
+     - The 64-pixel frame of ``+test=widths`` at the new rings.
+   * - V1
+     - A stall in the cycle after a read: if the word landed on an
+       advance-gated clock, the macro output (valid for one cycle) would be
+       lost and a stale word popped.
+     - high
+     - The landing and its word registers run on the ungated clock, with a
+       clock gate opened by the landing flag alone (specification 4.2).
+     - ``+test=backpressure`` and ``+test=stalls`` compare every output pixel
+       with the model.
+   * - V2
+     - A read issued in a restart cycle would enable the old line's macros
+       while the new row masks select others.
+     - medium
+     - A line restarts only once its reads are all issued. The request leaves
+       out the restart for timing, and an assertion checks that no read falls
+       in a restart cycle.
+     - Assertion in ``rtl/tms_read_stream.sv``, every bench run.
+   * - V3
+     - The compensation prefill of ``SEARCH_X`` + 1 pixels after the previous
+       output line has little slack on the narrowest frame at ``SEARCH_X`` = 8.
+     - medium
+     - None needed at the built setting. Settings 4 to 8 were simulated.
+     - ``+test=widths`` at ``SEARCH_X`` 4 to 8 (run r13) with the assertion
+       that every pop finds its word landed.
+   * - V4
+     - At L = 144 every line starts in the same phase, so the worst phase
+       wait of a stream is never exercised by the workload.
+     - medium
+     - New run with L mod 3 = 1. With ``+test=workload`` (0) and
+       ``+test=widths`` (2) every line phase is run.
+     - ``+test=phases`` (widths 72 and 96).
+   * - V5
+     - The gradient read moves up to two cycles later with two words and the
+       write one cycle earlier without the register beside the macro, so the
+       write-behind margin shrinks by three cycles.
+     - low
+     - The write-behind stays 20 pixels. The margin is checked by assertion
+       only, and it is not derived in the specification.
+     - Write-after-read assertion in ``rtl/tms_cur_ring.sv``, every bench run.
+   * - V6
+     - The two-word derivation holds for U = 2 only. A registered read path
+       would need three words unless reads may issue before their slot is
+       free.
+     - low
+     - Recorded as the fallback. The built rings keep U = 2.
+     - Placed timing of the RAM read paths (run r13).
+   * - V7
+     - Without registers beside the macros the read path carries the macro
+       delay, the pin channel and the row select, and the write data crosses
+       from the south edge to the wall in one cycle.
+     - medium
+     - Words are held by macro in registers beside the pin channels, and the
+       reference write port is registered once for each macro pair. A first
+       arrangement that assembled rows before the buffer placed at −207 ps
+       (run r13).
+     - Placed timing at SS of every RAM input and output (run r13 record).
+   * - V8
+     - Macros that are not read give no defined output, which lands in the
+       word registers.
+     - low
+     - Only the selected rows pass a word on, and pass-through lines select
+       the current pixel at the blend.
+     - Four-state reset simulation of the final netlist (``make reset-x``).
+   * - V9
+     - The flops saved by the plan may bring too few cells to move the
+       search range.
+     - low
+     - The flat count is measured, and both settings nearest 48,000 are
+       placed.
+     - Run r13 record.

@@ -22,12 +22,14 @@ per image pipe, and nothing in the block depends on its placement.
 
 The horizontal search range is the parameter ``SEARCH_X``, which may be set
 from 4 to 8. The search has (2 · ``SEARCH_X`` + 1) · 3 candidates. The built
-design uses 4, with 27 candidates, because that setting comes nearest the
-planned 48,000 placed cells (run r01).
+design uses 5, with 33 candidates, because that setting comes nearest the
+planned 48,000 placed cells after placement, clock tree and hold repair (run
+r13). Release 1.1 used 4.
 
-The RTL is frozen at commit 0946162, together with the outline of section 6.
-Every later RTL change needs a reason from a report, a review or a failing
-test.
+The outline of section 6 is fixed. The RTL of release 1.1 was frozen at commit
+0946162. Release 2.0 changes the line rings (section 4.6) and the search
+range. Every later RTL change needs a reason from a report, a review or a
+failing test.
 
 2. Function
 ===========
@@ -330,6 +332,57 @@ it before the admission register and a restart have followed.
 Vectors are written on the search line of each block row and read once per
 block on the three lines that follow. The next search line writes the next
 row only after the last of those reads, so one word per block is enough.
+
+4.6 Ring budget
+---------------
+
+The registers of each ring follow from its access schedule at D = 40, as the
+following table gives. Flop counts are those of the synthesized netlist of
+run r13 at ``SEARCH_X`` = 5, with release 1.1 counted the same way. Each
+stream holds two words (section 4.2) of every macro of its ring, so a stream
+of the reference ring holds 2 · 8 · 30 = 480 bits and one of the current ring
+240. The words of a macro sit beside its pin channel. When the rows were
+assembled before the words instead (three words a row and a shared landing
+select), the read path placed at −207 ps at SS (run r13). The write port of
+the reference ring is registered once for each macro pair, because the write
+data otherwise placed at −69 ps. The write-behind and the column registers
+are pipeline delays that depend on D only.
+
+===================================  ==========  ==========  ==========  ==========
+Registers                            Reference   Current     Reference   Current
+                                     2.0         2.0         1.1         1.1
+===================================  ==========  ==========  ==========  ==========
+Stream words                         960         480         990         540
+Pixel selects, one-hot by macro      96          48          0           0
+Stream counters and flags            117         117         127         127
+Row masks and selects                106         32          20          12
+Column registers                     110         60          110         60
+Write port, one per macro pair       180         0           0           0
+RAM wrapper registers                0           0           592         296
+Write-behind delay, 20 pixels        0           300         0           300
+Word assembly and write queue        0           123         0           123
+Total flops                          1,569       1,160       1,839       1,458
+Clock gates                          4           4           0           0
+===================================  ==========  ==========  ==========  ==========
+
+The word registers load on a clock gate each instead of an enable, and each
+row takes its macro through a one-hot mask, so the rings shrink far more in
+cells than in flops. The cells of each ring in the flat netlists, counted by
+``flow/flat_units.py`` by instance path, are given in the following table
+against the 6,500 that the plan set for both rings.
+
+==============================  =========  =========  ==========  =========
+Netlist                         Reference  Current    Both rings  Block
+==============================  =========  =========  ==========  =========
+Release 1.1, synthesized (r12)  11,271     5,468      16,739      49,439
+Release 1.1, clock tree (r12)   12,236     6,070      18,306      52,701
+Release 2.0, synthesized (r13)  4,345      3,058      7,403       44,650
+Release 2.0, clock tree (r13)   5,698      4,501      10,199      50,184
+==============================  =========  =========  ==========  =========
+
+The rings are 56% smaller in the synthesized netlist and 44% smaller after the
+clock tree. They stay above the plan because each stream keeps the words of
+all eight or four macros beside their channels and each landing is gated.
 
 5. Clocks, reset and test
 =========================

@@ -672,7 +672,10 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 set_dont_use $dont_use_cells
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 
-detailed_placement
+# Repair buffers on the RAM nets may sit in a pin channel, up to 170 um from
+# the nearest row; two found no site within the default reach (DPL-0036, run
+# r13 at SEARCH_X = 4), so they may travel as far as in the ECO.
+detailed_placement -max_displacement {300 300}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -126,7 +126,9 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         set box [$inst getBBox]
-        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set clock_net [[$inst findITerm CLK] getNet]
+        set domain [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $domain]
     } elseif {[regexp {^(DFF|SDFL)} $master]} {
         lappend plain [$inst getName]
     }
@@ -173,6 +175,30 @@ set flops [lsort -integer -index 1 $flops]
 set base  [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 
+# Flops of one clock net follow each other, in the order of their mean height
+# and then by height. A hop between two gated clocks has the gates and their
+# buffers outside the common clock path, and at FF that needs a hold buffer on
+# nearly every such scan input.
+proc domain_order {half direction} {
+    set members [dict create]
+    foreach flop $half {
+        dict lappend members [lindex $flop 3] $flop
+    }
+    set keys {}
+    dict for {domain list} $members {
+        set sum 0
+        foreach flop $list {
+            incr sum [lindex $flop 2]
+        }
+        lappend keys [list $domain [expr {double($sum) / [llength $list]}]]
+    }
+    set ordered {}
+    foreach key [lsort -real $direction -index 1 [lsort -index 0 $keys]] {
+        lappend ordered {*}[lsort -integer $direction -index 2 [dict get $members [lindex $key 0]]]
+    }
+    return $ordered
+}
+
 # The block has no synchroniser, so no chain can end on one
 set first 0
 set report {}
@@ -183,8 +209,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
     incr first $size
 
     set half  [expr {($size + 1) / 2}]
-    set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    set north [domain_order [lrange $strip 0 [expr {$half - 1}]] -increasing]
+    set south [domain_order [lrange $strip $half end] -decreasing]
 
     set previous [port_input_net [port_bit scan_in $chain]]
     foreach flop [concat $north $south] {

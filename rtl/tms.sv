@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tms #(
-  parameter int SEARCH_X = 4
+  parameter int SEARCH_X = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,8 +34,9 @@ module tms #(
   // Pipeline timing in advanced cycles
   // The compensation of a column runs OUTPUT_DELAY slots after its input
   // pixel. The search (4) and winner (3) place the vector of block bx in the
-  // queue 16 slots after column 8bx, and the output streams need 17 slots to
-  // prime at SEARCH_X = 8, which sets the delay.
+  // queue 16 slots after column 8bx, and the output streams prime within the
+  // delay at every SEARCH_X up to 8. It stays 18, so D stays 40, which the
+  // chroma delay beside the block is set for.
   localparam int SEARCH_LATENCY = 4;
   localparam int OUTPUT_DELAY   = 18;
   localparam int SEARCH_TAIL    = SEARCH_LATENCY + 2;

@@ -143,6 +143,39 @@ module tms_read_stream #(
     end
   end
 
+  // Word and pixel to pop, one-hot
+  // The pixel select is the first logic behind the word registers on a path
+  // that crosses to the column registers, so its selects come straight from
+  // flops, one copy for each macro's registers.
+  logic [1:0] offset_next;
+  logic       slot_next;
+  logic [5:0] pick_next;
+
+  always_comb begin
+    offset_next = pop_offset;
+    slot_next = pop_slot;
+    if (reset | (advance & restart)) begin
+      offset_next = 2'd0;
+      slot_next = 1'b0;
+    end else begin
+      if (pop_now & ~at_end) begin
+        offset_next = (pop_offset == 2'd2) ? 2'd0 : pop_offset + 2'd1;
+      end
+      if (word_done) begin
+        slot_next = ~pop_slot;
+      end
+    end
+    pick_next = 6'(1) << (3 * slot_next + offset_next);
+  end
+
+  (* keep *) logic [SLOTS-1:0][5:0] pick;
+
+  always_ff @(posedge clock) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      pick[slot] <= pick_next;
+    end
+  end
+
   // Readiness
   // Primed means one pixel a cycle can be popped from now on: two words
   // landed, one landed with the next in flight, or the rest of the line held.
@@ -206,6 +239,8 @@ module tms_read_stream #(
       assert (primed == primed_state(words_landed, words_owned, issued_all));
       // never more than two words held or in flight
       assert (words_owned <= 2'd2);
+      // the one-hot selects follow the word and pixel counters
+      assert (pick[0] == 6'(1) << (3 * pop_slot + pop_offset));
     end
   end
 
@@ -214,7 +249,12 @@ module tms_read_stream #(
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_pixel[slot] = buffer[pop_slot][slot][pop_offset*10 +: 10];
+      slot_pixel[slot] = '0;
+      for (int word = 0; word < 2; word++) begin
+        for (int offset = 0; offset < 3; offset++) begin
+          slot_pixel[slot] = slot_pixel[slot] | (buffer[word][slot][offset*10 +: 10] & {10{pick[slot][3*word + offset]}});
+        end
+      end
     end
     pixel = '0;
     for (int row = 0; row < ROWS; row++) begin
