@@ -202,8 +202,8 @@ built whole from an empty build                         empty ``build`` at 908c5
                                                         (27 checks), project checks 9 passed;
                                                         netlist and databases equal to r11's
                                                         (r12 record), closed
-Routed skew was measured on one netlist only (r11,     A second netlist of the same RTL routed
-r12)                                                    with the same flow: 46.1 ps at SS and
+Routed skew was measured on one netlist only            A second netlist of the same RTL routed
+(r11, r12)                                              with the same flow: 46.1 ps at SS and
                                                         31.3 ps at FF against 60 and 45 ps (r12
                                                         record, OpenROAD extraction); one sample,
                                                         the spread over netlists remains unknown

@@ -158,12 +158,12 @@ which has only the inverted output QN, so each flop inverts. The flop at
 position k of a chain, counted from 1 at ``scan_in``, holds the bit shifted in
 inverted k − 1 times. The chain lengths are given in the following table.
 
-=======  =====  ===================
-Chains   Flops  Bit at ``scan_out``
-=======  =====  ===================
-0 to 10  572    As shifted in
-11 to 15 571    Inverted
-=======  =====  ===================
+========  =====  ===================
+Chains    Flops  Bit at ``scan_out``
+========  =====  ===================
+0 to 10   572    As shifted in
+11 to 15  571    Inverted
+========  =====  ===================
 
 The budget of ``scan_en``, ``scan_in`` and ``scan_out`` in shift is 3.0 ns of
 the 10 ns period (section 4). Both SDC files hold ``scan_en`` constant by case

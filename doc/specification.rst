@@ -59,7 +59,7 @@ to 1. Its cost is the 15-bit sum over the 32 pixels of the block::
     SAD(dx, dy) = sum |cur(x, y) - refE(x + dx, y + dy)|
 
 The rank of a candidate is its position, counted from 0, in the list of all
-candidates sorted by |dx| + |dy|, then by dy and then by dx, each ascending.
+candidates sorted by ``|dx| + |dy|``, then by dy and then by dx, each ascending.
 The candidate (0, 0) has rank 0. The winner is the candidate with the smallest
 pair (SAD, rank) in lexicographic order. The winner gives the block vector
 (dx, dy) and the block cost, which is its SAD.

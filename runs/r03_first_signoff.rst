@@ -27,7 +27,8 @@ bench,
 coverage,
 mutants,
 placement,
-macros, grid,
+macros,
+grid,
 lvs, drc,
 corners,
 parasitics,

@@ -81,19 +81,19 @@ Before the change
 The following table gives the r04 tree by gate on its extracted parasitics
 (``tests/clock_tree_report.tcl``, rising arrival in ps).
 
-=====================  =====  ======  ======  ======  ======
-Gate                   Sinks  SS min  SS max  SS skew FF skew
-=====================  =====  ======  ======  ======  ======
-(no gate)              3,832  276.7   318.5   41.8    35.4
-g_gate_pipe[0]         389    297.4   322.5   25.1    17.1
-g_gate_pipe[1]         110    297.5   308.2   10.6    8.9
-g_gate_pipe[2]         226    229.9   310.3   80.4    59.9
-g_gate_pipe[3]         1,006  258.5   318.7   60.2    57.0
-g_gate_pipe[4]         263    281.7   314.3   32.6    32.0
-g_gate_pipe[5]         460    284.0   304.0   20.0    22.1
-u_gate_search          2,758  268.9   286.8   17.8    14.2
-All registers          9,044  229.9   322.5   92.6    75.7
-=====================  =====  ======  ======  ======  ======
+=====================  =====  ======  ======  =======  =======
+Gate                   Sinks  SS min  SS max  SS skew  FF skew
+=====================  =====  ======  ======  =======  =======
+(no gate)              3,832  276.7   318.5   41.8     35.4
+g_gate_pipe[0]         389    297.4   322.5   25.1     17.1
+g_gate_pipe[1]         110    297.5   308.2   10.6     8.9
+g_gate_pipe[2]         226    229.9   310.3   80.4     59.9
+g_gate_pipe[3]         1,006  258.5   318.7   60.2     57.0
+g_gate_pipe[4]         263    281.7   314.3   32.6     32.0
+g_gate_pipe[5]         460    284.0   304.0   20.0     22.1
+u_gate_search          2,758  268.9   286.8   17.8     14.2
+All registers          9,044  229.9   322.5   92.6     75.7
+=====================  =====  ======  ======  =======  =======
 
 Not checked
 ===========

@@ -27,4 +27,15 @@ r10   0946162, 4     signoff    +1.8      0         +4.2       0         0      
 r11   0946162, 4     signoff    +10.3     0         +9.9       0         0      8,098.8     r11_balanced_tree
 r12   0946162, 4     signoff    +10.3     0         +9.9       0         0      8,098.8     r12_clean_run
 r12   0946162, 4     route      −48.1     −427.8    +7.2 (FF)  0         −      −           r12_clean_run (r10 netlist)
+r13   5464386, 4     placement  −206.9    −2,032.4  +20.2      −         −      −           r13_rings_and_range (A)
+r13   5464386, 5     placement  −170.0    −4,012.8  +20.5      −         −      −           r13_rings_and_range (A)
+r13   B, 5           tree       −13.5     −25.4     +14.8      −         −      −           r13_rings_and_range (B)
+r13   f51e934, 4     tree       −50.6     −172.1    +15.0      −         −      −           r13_rings_and_range (C)
+r13   f51e934, 5     tree       −0.1      −0.1      +15.0      −         −      −           r13_rings_and_range (C)
+r13   c63976d, 4     tree       +0.7      0         +14.6      −         −      −           r13_rings_and_range (D)
+r13   c63976d, 5     tree       +0.8      0         +15.0      −         −      −           r13_rings_and_range (D)
 ====  =============  =========  ========  ========  =========  ========  =====  ==========  ====================
+
+The hold figures of the r13 rows are those of the FF corner after the clock
+tree and its hold repair. The letters name the ring arrangements of the r13
+record; arrangement B was placed and not kept, so it has no commit.
