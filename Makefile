@@ -133,6 +133,12 @@ wall-density: place
 	$(OPENROAD) flow/wall_density.tcl > $(LOG_DIR)/wall_density.log 2>&1 || { tail -5 $(LOG_DIR)/wall_density.log; exit 1; }
 	@cat $(FLOW_DIR)/3_place_wall_density.rpt
 
+# Five worst setup paths at SS and hold paths at FF of the final block
+.PHONY: path-report
+path-report:
+	$(OPENROAD) flow/path_report.tcl > $(LOG_DIR)/path_report.log 2>&1 || { tail -5 $(LOG_DIR)/path_report.log; exit 1; }
+	@cat $(FLOW_DIR)/6_final_paths.rpt
+
 # A netlist with a buffer that drives no net must fail, naming that buffer
 units-bad:
 	@mkdir -p $(LOG_DIR)

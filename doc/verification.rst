@@ -39,39 +39,61 @@ Run                     Content
 ``misframe``            Beats before the start of frame, start of frame inside a frame,
                         wrong ``tlast``, a reference frame that ends early
 ``stalls``              Random gaps inside lines and a stalling reference
+``phases``              Closed-loop frames 72 and 96 pixels wide at the shortest gap, so
+                        that L mod 3 = 1 and line starts step through every ring phase
 ======================  ==================================================================
 
 The workload run gives 1.0 pixel a cycle and a latency of 472 cycles for every
-pixel at a line period of 144, so D = 40 (commit dcf00cc).
+pixel at a line period of 144, so D = 40 (commit dcf00cc, and again at
+``SEARCH_X`` 4 to 8 on the rings of release 2.0 in run r13). The goal
+``latency_d_cycles`` of ``signoff/tms.toml`` holds D at exactly 40.
+
+The cases are written for the built ``SEARCH_X`` (5 since release 2.0). For
+run r13 they were also written and run at 4, 6, 7 and 8, in a copy of the
+tree, and all eleven runs passed at each setting.
 
 3. Coverage and mutants
 =======================
 
 ``signoff run signoff/tms.toml --only coverage,mutants`` measures line and
 branch coverage of all runs and draws 30 mutants over all modules and 20 in
-control logic. At the RTL of commit dcf00cc, in a ``make ci`` run from a
-clean clone, coverage was 100% of 912 lines and 99.7% of 394 branches, and
+control logic. At the RTL of release 2.0 (commit c63976d, ``SEARCH_X`` = 5,
+eleven runs) coverage was 100% of the lines and 99.5% of the branches, and
 the benches caught 28 of 30 mutants over all modules and 15 of 20 in control
-logic. The one branch left uncovered is the arm of
-``rtl/tms_sequencer.sv`` line 208 that no run reaches. The surviving mutants
-were read one by one. None changes a value that the ports show for any legal
-input, as the following table explains, so none has a test that could catch
-it. They stay listed here as the benches' known blind spots.
+logic. The two branches left uncovered are in ``rtl/tms_sequencer.sv``. The
+true arm of line 208 needs a frame of fewer than two lines, which the
+height register cannot hold. The else arm of line 429 needs a stall in the
+cycle after a search line ends, which no run gives. Release 1.1 (commit
+dcf00cc, ten runs) gave 100% and 99.7%, 28 of 30 and 15 of 20.
+
+The seven surviving mutants were read one by one and are listed in the
+following table. The same seven changes survived at commit 5464386 (the first
+ring arrangement of run r13, ``SEARCH_X`` = 4). There, every port of the
+eleven runs was recorded in every cycle on each mutated RTL and compared with
+the unmutated RTL, and the traces were equal; this was not repeated at
+c63976d. Six change no value that the ports show for any legal
+input, so no test can catch them. The flush timer mutant can be shown by a
+legal input, a stall of more than 2^17 cycles between the last two lines of
+a frame, and then only as flush lines that leave early. The testbench checks
+latency in its workload run alone, and its cases cannot hold such a stall,
+so it stays a known blind spot.
 
 ==========================================================  ===============================================
-Survivor                                                    Why no test can show it
+Survivor                                                    Why no test here shows it
 ==========================================================  ===============================================
 Vector RAM read capture stuck after writes                  The held word is read only at its own landing
                                                             cycle, after its own read
-Reference search stream ``issued_all`` stuck at 0           Only extra reads past the end of the line,
-                                                            never used
+Reference search stream ``issued_all`` stuck at 0           Up to two extra reads in its own phase after
+                                                            the line's last word, into words never popped
 Vector store ``~restart`` stuck at 1 in the search push     The extra entry is overwritten before it is read
-Reference RAM enable stuck at 1                             Reads while idle, which no stream takes
 Current search stream pixel count bit 10 stuck at 0         Only extra reads past the end of lines over
-                                                            1,024 pixels
-Read stream primed hold stuck at 0                          Moves a search-line start by a few cycles, which
-                                                            the admission rules allow
+                                                            1,024 pixels, in a phase no other stream uses
+Current search stream primed hold stuck at 0                The flag is read only in the wait after a
+                                                            restart, where two landed words decide it
 ``~in_line`` stuck at 1 in the line start                   Redundant with the gap condition
+Flush timer bit 17 stuck at 0                               Flush lines leave early after a stall of more
+                                                            than 2^17 cycles before the last line; the
+                                                            bench's cases hold no such stall
 ==========================================================  ===============================================
 
 4. Checks of the project's own
