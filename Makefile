@@ -181,7 +181,7 @@ include flow/notch.mk
 # ------------------------------------------------------------------------------
 # Each step runs whatever the others gave; the last line counts them.
 SIGNOFF_CONFIG := signoff/tms.toml
-CI_STEPS := ci-model ci-function ci-place ci-early ci-floorplan ci-floorplan-bad
+CI_STEPS := ci-model ci-function ci-place ci-early ci-floorplan ci-floorplan-bad units units-bad
 
 .PHONY: ci $(CI_STEPS) model
 ci:
