@@ -120,3 +120,31 @@ spare at SS, against 18.9 ps on r12's netlist. Its tree is 48 ps longer and
 its setup at global route 27.6 ps worse, so that netlist would have needed
 more of the ECO; how much was not measured. This is one sample: the spread
 of the routed skew over many netlists and placements is still not known.
+
+Worst paths
+===========
+
+``flow/path_report.tcl`` (``make path-report``) was run afterwards on r12's
+final database with the SPEF of its views, in OpenSTA with scan_en tied low.
+It gives the five worst setup paths at SS and the five worst hold paths at FF
+in the func mode, each with its slack, its levels (cell arcs, the launching
+register's included) and its cell and wire delay::
+
+    # setup, SS, func
+      10.5 ps  21 levels  993.4 ps cell   4.0 ps wire  u_blend.difference[2] -> u_blend.product_low[15]
+      19.2 ps  22 levels  975.1 ps cell   4.3 ps wire  u_blend.difference[2] -> u_blend.product_low[14]
+      23.6 ps  19 levels  973.3 ps cell   7.9 ps wire  u_ref_in.beat_pixel[1] -> u_ref_in.lines_done[11]
+      27.6 ps  19 levels  971.3 ps cell   6.0 ps wire  u_ref_in.beat_pixel[1] -> u_ref_in.line[11]
+      35.6 ps  19 levels  971.5 ps cell   7.9 ps wire  u_ref_in.beat_pixel[1] -> u_ref_in.lines_done[12]
+    # hold, FF, func
+       2.1 ps   1 level    19.5 ps cell   4.7 ps wire  u_cur_ring.g_line[3].u_ram.macro_enable -> RAM ce_in
+       9.1 ps   1 level    20.9 ps cell   8.0 ps wire  u_cur_ring.g_line[1].u_ram.macro_address[2] -> RAM addr_in[2]
+      11.5 ps   1 level    21.9 ps cell   9.8 ps wire  u_cur_ring.g_line[3].u_ram.macro_address[2] -> RAM addr_in[2]
+      12.3 ps   1 level    20.6 ps cell  10.4 ps wire  u_cur_ring.g_line[3].u_ram.macro_address[0] -> RAM addr_in[0]
+      14.4 ps   2 levels   20.1 ps cell  18.7 ps wire  u_cur_ring.g_line[0].u_ram.macro_write_data[28] -> RAM wd_in[28]
+
+The worst setup path is limited by its cells: 21 levels of the blend multiply
+and under 8 ps of wire. The worst hold paths run from the registers beside
+the current-ring RAMs straight into the macro pins. Sign-off's own analysis
+of the same layout gave +10.3 ps setup and +9.9 ps hold at FF; the hold
+figures here are OpenSTA's on the view SPEF and are lower.
