@@ -21,6 +21,78 @@ repair_tie_fanout */TIEHIx1_ASAP7_75t_R/H
 # Global placement
 # ------------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY 0.60]
+
+# ------------------------------------------------------------------------------
+# Stream words beside their RAMs
+# ------------------------------------------------------------------------------
+# Each word register takes its RAM's output straight from the pin, so it must
+# sit at the mouth of that RAM's pin channel. Global placement pulled the
+# current-ring words toward their readers, and the unbuffered read net then
+# took 911 ps at global route (run r13). The words are moved to the mouth,
+# legalized and held there while the rest is placed again around them.
+set block [ord::get_db_block]
+set wall_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
+        set wall_bottom [expr {min($wall_bottom, [[$inst getBBox] yMin])}]
+    }
+}
+set mouth_offset [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(u_cur_ring|u_ref_ring)\.u_[a-z]+_stream\.buffer\\?\[(\d+)\\?\]} [$inst getName] -> ring index]} {
+        continue
+    }
+    set slots [expr {$ring eq "u_ref_ring" ? 8 : 4}]
+    set slot  [expr {($index % ($slots * 30)) / 30}]
+    # Database names keep the netlist's escaped brackets
+    set macro [$block findInst "$ring.g_line\\\[$slot\\\].u_ram.u_macro"]
+    if {$macro eq "NULL"} {
+        set macro [$block findInst "$ring.g_line\[$slot\].u_ram.u_macro"]
+    }
+    if {$macro eq "NULL"} {
+        error "place: no RAM $ring.g_line\[$slot\] for [$inst getName]"
+    }
+    set pin [[$macro findITerm "rd_out\[0\]"] getBBox]
+    $inst setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {$wall_bottom - $mouth_offset}]
+    incr moved
+}
+# Two streams a ring, two words of 30 bits for each of 8 and 4 RAMs
+if {$moved != 2 * 2 * (8 + 4) * 30} {
+    error "place: $moved stream word registers, expected [expr {2 * 2 * (8 + 4) * 30}]"
+}
+# Cells that global placement left in the pin channels travel to the rows as
+# in the detailed placement below.
+detailed_placement -max_displacement {200 200}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(cur|ref)_ring\.u_[a-z]+_stream\.buffer\\?\[} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+global_placement -incremental -timing_driven -routability_driven -density [setting PLACE_DENSITY 0.60]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(cur|ref)_ring\.u_[a-z]+_stream\.buffer\\?\[} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "place: $moved stream word registers at the mouths of their RAM pin channels"
+
+# The read nets run straight down their pin channel, which has no rows, so a
+# repair buffer on them was legalized up to 130 um away and the net detoured
+# through it (run r13). They stay unbuffered.
+set read_nets 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[string match rd_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            set_dont_touch [get_nets [[$iterm getNet] getName]]
+            incr read_nets
+        }
+    }
+}
+puts "place: $read_nets RAM read nets held unbuffered"
 save_stage 3_1_global
 
 # ------------------------------------------------------------------------------
