@@ -20,6 +20,24 @@ repair_tie_fanout */TIEHIx1_ASAP7_75t_R/H
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
+# The read nets run straight down their pin channel, which has no rows, so a
+# repair buffer on them was legalized up to 130 um away and the net detoured
+# through it (run r13). They stay unbuffered, and are marked before global placement,
+# whose timing mode keeps the buffers of its own repair.
+set read_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[string match rd_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            set_dont_touch [get_nets [[$iterm getNet] getName]]
+            incr read_nets
+        }
+    }
+}
+puts "place: $read_nets RAM read nets held unbuffered"
+
 global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY 0.60]
 
 # ------------------------------------------------------------------------------
@@ -77,22 +95,6 @@ foreach inst [$block getInsts] {
 }
 puts "place: $moved stream word registers at the mouths of their RAM pin channels"
 
-# The read nets run straight down their pin channel, which has no rows, so a
-# repair buffer on them was legalized up to 130 um away and the net detoured
-# through it (run r13). They stay unbuffered.
-set read_nets 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[string match rd_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            set_dont_touch [get_nets [[$iterm getNet] getName]]
-            incr read_nets
-        }
-    }
-}
-puts "place: $read_nets RAM read nets held unbuffered"
 save_stage 3_1_global
 
 # ------------------------------------------------------------------------------
