@@ -336,3 +336,31 @@ them in the following table.
      - The flat count is measured, and both settings nearest 48,000 are
        placed.
      - Run r13 record.
+
+4.1 Closure of release 2.0
+--------------------------
+
+The layouts of release 2.0 left the findings in the following table, with
+the change made for each and the state it is in.
+
+======================================================  ==========================================
+Finding                                                 Change and result
+======================================================  ==========================================
+Rows assembled from the RAMs before the word            Words held by RAM beside the pin channels;
+registers: read path −206.9 ps placed (r13, A)          +82.9 ps placed (r13, D), closed at
+                                                        placement
+Hold buffers on the scan inputs of gated words,         Chains ordered by clock net in each strip:
+1,886 at ``SEARCH_X`` 5 (r13, C)                        508 (r13, D), closed
+Two repair buffers with no site after hold repair       Legalizer reach 300 µm as in the ECO
+(DPL-0036, r13 at ``SEARCH_X`` 4)                       (c63976d), closed
+Current-ring read net of 910.9 ps at global route,      Words placed at the pin-channel mouths and
+through a repair buffer legalized 130 µm away           read nets unbuffered (438cb94): read paths
+(clean run of c63976d, −120.0 ps)                       +750 ps placed; the same without the
+                                                        placement of the words gave −251.9 ps
+Word placement adds 4,924 long-wire buffers, mostly     Open: setting 5 has 53,949 cells after the
+on the current-ring pop side (r14)                      clock tree against 50,184 in r13, so the
+                                                        sizing choice is to be taken again
+Global route −59.7 ps at SS, TNS −5,504 ps (r14):       Open: the masks are decoded from the
+22 levels from the output line through the row          sequencer's restart line in one cycle;
+masks of the compensation stream, and the pop side      r14 record
+======================================================  ==========================================

@@ -22,9 +22,11 @@ per image pipe, and nothing in the block depends on its placement.
 
 The horizontal search range is the parameter ``SEARCH_X``, which may be set
 from 4 to 8. The search has (2 · ``SEARCH_X`` + 1) · 3 candidates. The built
-design uses 5, with 33 candidates, because that setting comes nearest the
+design uses 5, with 33 candidates, because that setting came nearest the
 planned 48,000 placed cells after placement, clock tree and hold repair (run
-r13). Release 1.1 used 4.
+r13). Release 1.1 used 4. The placement of the stream words at the RAM pin
+channels, added afterwards, brought setting 5 to 53,949 cells after the clock
+tree (run r14), so the choice is to be taken again on the final flow.
 
 The outline of section 6 is fixed. The RTL of release 1.1 was frozen at commit
 0946162. Release 2.0 changes the line rings (section 4.6) and the search
@@ -466,6 +468,13 @@ the clock, address and control pins within about 27 µm of the channel mouth at
 the south and the read data at the far end. The four current-ring RAMs are at
 the west end and the eight reference-ring RAMs east of them. The channels and
 the strip between the wall and the notch hold no rows.
+
+Each stream word register of the rings (section 4.6) takes its RAM's output
+straight from the pin, so the 1,440 of them are placed at the mouth of their
+RAM's pin channel, and the 468 RAM read nets run unbuffered down the channel,
+which has no rows. Global placement otherwise pulled the current-ring words
+toward their readers and kept repair buffers on the read nets that
+legalization moved up to 130 µm away (runs r13 and r14).
 
 The logic occupies the connected L-shaped region below the wall. Luma enters
 the band at the west, the search sits in the band under the reference RAMs,

@@ -15,18 +15,23 @@ the RAMs in their orientations, the pins by side and the empty notch. It is
 drawn from the final database by `flow/layout_picture.py`; run r12 gave the
 same final database.
 
-**Status: signed off.** Run r12, one whole `make signoff` from a clean
+**Status: release 1.1 is the signed-off release; release 2.0 is in closure.**
+Release 1.1 is commit 05b1ec2. Run r12, one whole `make signoff` from a clean
 checkout of commit 908c5de with an empty `build`, gave SIGNOFF PASS at `tms`
 with 27 checks passed and none failed, and `signoff run signoff/tms.toml
 --release` on the same build gave SIGNOFF PASS with 28 checks passed,
-`record` among them. The project's own checks
-in the same `make signoff` passed: floorplan, scan shift through all 16
-chains, the four-state reset run, no SLVT cell, clock-tree slew, kit, views
-readback and the notch trial, each with its failing case (9 steps passed, 0
-failed). The clock-tree targets of the specification (section 7.1) are met,
-and `signoff/pending` is empty. The design files of 908c5de are those of
-release 1.1 (commit 05b1ec2), and r12 gave the same netlist and databases as run
-r11; its GDS differs only in the date fields (record `runs/r12_clean_run.rst`).
+`record` among them. The project's own checks in the same `make signoff`
+passed (9 steps passed, 0 failed). The design files of 908c5de are those of
+release 1.1, and r12 gave the same netlist and databases as run r11 (record
+`runs/r12_clean_run.rst`). `git checkout 05b1ec2 && make signoff` rebuilds
+it. The tables below give release 1.1's figures unless they name release
+2.0.
+
+Release 2.0 (section below) cuts the line rings by 56% and widens the search
+to `SEARCH_X` = 5 at the same latency. Its RTL passes the testbench,
+coverage and mutants, and its layout is placed with setup met; its whole
+sign-off run is recorded in `runs/r14_release_2_0.rst` with what remains
+open.
 
 ## Targets and results
 
@@ -111,6 +116,37 @@ platform and the reduced kit and fails on any but the removed SLVT cells;
 | `make notch-trial` | The abstract placed four ways in a trial chip with the notch filled (record r05) |
 | `make check-extras` | Scan shift, four-state reset, SLVT, clock-tree slew, clock-tree and electrical reports |
 | `make signoff` | Everything above, the whole `signoff` run (recorded in `runs/signoff.csv`) and every project check with its failing case |
+
+## Release 2.0
+
+Release 2.0 cuts the two line rings and then sets `SEARCH_X` again by the
+sizing rule of the specification (section 1). The RAM wrappers hold no
+registers, each read stream keeps two words of every RAM beside its pin
+channel on a clock gate for each word, and each row takes its RAM through a
+one-hot mask (specification, sections 4.2 and 4.6). D stays 40, pinned by the
+goal `latency_d_cycles`, so the chroma delay beside the block is unchanged.
+Ports, clocks, modes, port budgets, outline, pin sides and RAMs are those of
+release 1.1. Run r13 (record `runs/r13_rings_and_range.rst`) took settings 4
+and 5 through placement, clock tree and hold repair, and 5 came nearest
+48,000 cells, so release 2.0 is built at 5 (33 candidates, ±5 pixels).
+
+The following table compares the two releases. Release 1.1's figures are
+those of run r12; release 2.0's are those of run r13 for the netlist and of
+run r14 for the layout, as each row names.
+
+| Figure | Release 1.1 (r12) | Release 2.0 |
+|---|---|---|
+| Search range, candidates | ±4, 27 | ±5, 33 |
+| D (latency 3·L + D) | 40 | 40 (bench, every run) |
+| Cells synthesized | 49,439 | 44,650 (r13, r14) |
+| Flat ring cells, synthesized | 16,739 | 7,403 (r13), −56% |
+| Cells after clock tree and hold repair | 52,701 | 50,184 (r13), 53,949 (r14) |
+| Hold buffers at the clock tree | 842 | 508 (r13), 513 (r14) |
+| Setup at SS, placement / global route | +9.7 / −20.5 ps | +2.2 / −59.7 ps (r14) |
+| Utilization of the L-shaped core, placed | 48.0% | 48.2% (r14) |
+
+Run r14 of commit 438cb94 holds the rest of the comparison, with the routed
+and signed-off figures and the items still open.
 
 ## Release 1.1
 
