@@ -29,3 +29,57 @@ The stage lines of r14 are::
     place: worst slack max 2.22, tns 0, worst slack min 27.57
     cts:   hold buffers 513, slow setup wns -2.9 ps, fast hold wns 15.0 ps
     route: global route  slow setup -59.7 tns -5503.9 hold 24.9  fast setup 179.4 tns 0.0 hold -23.5
+    route: 0 detailed-route violations, 0 antenna rounds
+    eco:   routed  slow setup -60.4 tns -2440.9 hold 19.2  fast setup 201.7 tns 0.0 hold -24.1
+    eco:   501 pin limits broken
+    eco:   23 port buffers added
+
+Detailed route ended with no violation after its fifth pass (17 violations
+in the third and fourth). The wire length is 820 mm, against 481 mm in
+release 1.1. On the extracted layout the ECO's timing repair resized 184
+cells (182 to LVT), reached +0.8 ps of setup at SS on its own estimate, and
+its hold repair added 112 buffers for +10.0 ps at FF; its repair of the 501
+pins over the slew limit touched 255 nets. The ECO's own detailed route then
+started again from 18,633 violations.
+
+The run was stopped in that detailed route, to land the session's work, so
+r14 has no final database, no sign-off verdict and no project checks.
+
+Causes
+======
+
+The worst paths at global route are given in the following table.
+
+==============================================  ==========  ==============================================
+Path                                            Slack (ps)  Cause
+==============================================  ==========  ==============================================
+``u_sequencer.out_line[0]`` to                  −59.7       22 levels decode the compensation row masks
+``u_ref_ring.compensate_uses[5]``                           from the sequencer's restart line in one
+                                                            cycle, with 69 ps of clock skew against it
+``u_sequencer.y[0]`` to                         −49.4       The same decode for the search masks
+``u_ref_ring.search_select[24]``
+``u_cur_ring.u_search_stream.buffer[235]`` to   −47.7       Pop side: the words sit at the pin channels
+``u_cur_ring.search_column[5]``                             and the select logic near the readers
+Winner results to the vector RAM pins (FF)      −22.8 hold  RAM clock pins late against the registers
+==============================================  ==========  ==============================================
+
+The 501 slew violations sit on the word registers of the reference ring,
+whose outputs run from the pin channels to the select logic. Placing the
+words at the channels moved the long nets from the 468 read nets to the
+1,440 word outputs: 4,924 long-wire buffers (3,193 in the current ring), a
+cell count of 53,949 after the clock tree against 50,184 in run r13, and
+the longer wire.
+
+Next
+====
+
+The select of each macro's pixel (two words, three pixels) belongs beside
+the words, so that ten bits a macro and stream travel to the readers instead
+of sixty. The row masks need a registered decode ahead of the restart. The
+sizing choice is then taken again on that flow, with both settings placed.
+
+Not checked
+===========
+
+Nothing after the ECO's repair: the final database, the views, the
+``signoff`` run, the release run and the project's checks.

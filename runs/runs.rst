@@ -34,8 +34,14 @@ r13   f51e934, 4     tree       −50.6     −172.1    +15.0      −         �
 r13   f51e934, 5     tree       −0.1      −0.1      +15.0      −         −      −           r13_rings_and_range (C)
 r13   c63976d, 4     tree       +0.7      0         +14.6      −         −      −           r13_rings_and_range (D)
 r13   c63976d, 5     tree       +0.8      0         +15.0      −         −      −           r13_rings_and_range (D)
+r14   c63976d, 5     route      −120.0    −3,291.0  +31.8      0         −      −           r14_release_2_0 (first run)
+r14   438cb94, 5     route      −59.7     −5,503.9  +24.9      0         −      −           r14_release_2_0
+r14   438cb94, 5     ECO        −60.4     −2,440.9  +19.2      0         0      −           r14_release_2_0 (routed)
 ====  =============  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 The hold figures of the r13 rows are those of the FF corner after the clock
 tree and its hold repair. The letters name the ring arrangements of the r13
 record; arrangement B was placed and not kept, so it has no commit.
+The r14 rows give the global route of each clean run and the extracted
+layout of 438cb94 before the ECO's repair; that run was stopped in the ECO's
+detailed route.

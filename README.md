@@ -65,16 +65,21 @@ Run r12 is described in `runs/r12_clean_run.rst`, the changes that it
 builds in `runs/r11_balanced_tree.rst`, and the runs that led to them in
 `runs/runs.rst`. The clock skew of the table is sign-off's figure;
 `tests/clock_tree_report.tcl` gives it by clock gate (specification,
-section 7.1). The cell count is above the planned 48,000 because the two
-line rings map to about three times their planned size (run r01), and
-`SEARCH_X` is at its lowest accepted setting, 4.
+section 7.1). The cell count of release 1.1 is above the planned 48,000
+because its two line rings map to about three times their planned size (run
+r01), and `SEARCH_X` is at its lowest accepted setting, 4. Release 2.0 cuts
+the rings (section below).
 
 Known gaps: the routed skew was measured on two netlists of the same RTL
 (41.1 and 46.1 ps at SS on OpenROAD's extraction, record
 `runs/r12_clean_run.rst`), so its spread over other netlists and placements
 is not known. The points that `doc/integration.rst` lists as not checked
 (section 10) and the surviving mutants that `doc/verification.rst` lists
-(section 3) stay open.
+(section 3) stay open. Release 2.0 is not signed off; its open items are
+listed in its section below and in `doc/design_review.rst` (section 4.1).
+`make signoff` at the head of the tree builds release 2.0, whose sign-off
+run was not reached (r14 was stopped in the ECO), so no failing check of it
+is known by name and `signoff/pending` lists none.
 
 ## Repository
 
@@ -115,6 +120,10 @@ platform and the reduced kit and fails on any but the removed SLVT cells;
 | `make views` | The hand-off views under `build/views`, each read back by the tool that uses it |
 | `make notch-trial` | The abstract placed four ways in a trial chip with the notch filled (record r05) |
 | `make check-extras` | Scan shift, four-state reset, SLVT, clock-tree slew, clock-tree and electrical reports |
+| `make trial-synth` | Synthesis at `SEARCH_X` 4 to 8 under `build/trial` (`TRIAL_SETTINGS` picks them) |
+| `make units` | Cells by unit in the synthesized and placed flat netlists (`flow/flat_units.py`), and `make units-bad` its failing case |
+| `make wall-density` | Cell density under the RAM wall, by RAM |
+| `make path-report` | The five worst setup paths at SS and hold paths at FF of the final block |
 | `make signoff` | Everything above, the whole `signoff` run (recorded in `runs/signoff.csv`) and every project check with its failing case |
 
 ## Release 2.0
@@ -144,9 +153,20 @@ run r14 for the layout, as each row names.
 | Hold buffers at the clock tree | 842 | 508 (r13), 513 (r14) |
 | Setup at SS, placement / global route | +9.7 / −20.5 ps | +2.2 / −59.7 ps (r14) |
 | Utilization of the L-shaped core, placed | 48.0% | 48.2% (r14) |
+| Setup at SS, routed and extracted, before the ECO | +10.9 ps | −60.4 ps (r14) |
+| Wire length, detailed route | 481 mm | 820 mm (r14) |
 
-Run r14 of commit 438cb94 holds the rest of the comparison, with the routed
-and signed-off figures and the items still open.
+Release 2.0 is not signed off. Its clean run r14 (commit 438cb94, record
+`runs/r14_release_2_0.rst`) routed with no violation, and the ECO's repair
+reached +0.8 ps of setup and +10.0 ps of hold on its estimate, but the run
+was stopped in the ECO's own detailed route, so it has no final database,
+no sign-off verdict and no project checks. The open items, with their
+causes, are: the row masks are decoded from the sequencer's restart line in
+one cycle (−59.7 ps at global route); the pop side of each stream crosses
+from the RAM pin channels to the readers with sixty bits a RAM (4,924
+long-wire buffers, 501 pins over the slew limit before the ECO, 820 mm of
+wire); and with that placement setting 5 has 53,949 cells after the clock
+tree, so the sizing choice has to be taken again on the final flow.
 
 ## Release 1.1
 
