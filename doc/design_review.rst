@@ -363,4 +363,7 @@ on the current-ring pop side (r14)                      clock tree against 50,18
 Global route −59.7 ps at SS, TNS −5,504 ps (r14):       Open: the masks are decoded from the
 22 levels from the output line through the row          sequencer's restart line in one cycle;
 masks of the compensation stream, and the pop side      r14 record
+Sign-off setup −3.4 ps at SS on 4 endpoints of the      Open: the ECO's estimate gave +0.8 ps;
+current ring's pop side (r14)                           the pop side is to move beside the words
+Clock slew 108.8 ps at TT at 9 clock pins (r14)         Open: cause not read
 ======================================================  ==========================================

@@ -37,13 +37,46 @@ The stage lines of r14 are::
 Detailed route ended with no violation after its fifth pass (17 violations
 in the third and fourth). The wire length is 820 mm, against 481 mm in
 release 1.1. On the extracted layout the ECO's timing repair resized 184
-cells (182 to LVT), reached +0.8 ps of setup at SS on its own estimate, and
-its hold repair added 112 buffers for +10.0 ps at FF; its repair of the 501
-pins over the slew limit touched 255 nets. The ECO's own detailed route then
-started again from 18,633 violations.
+cells (182 to LVT), its hold repair added 112 buffers, and its repair of the
+501 pins over the slew limit touched 255 nets; its own detailed route ended
+with no violation::
 
-The run was stopped in that detailed route, to land the session's work, so
-r14 has no final database, no sign-off verdict and no project checks.
+    eco:   793 cells added or resized on 1535 nets, 0 detailed-route violations
+    eco:   repaired  slow setup 0.8 tns 0.0 hold 19.2  fast setup 201.7 tns 0.0 hold 10.0
+
+Sign-off
+========
+
+``signoff run`` inside ``make signoff`` judged the final database. The
+checks that had ended when the session's work was committed are given in
+the following table; the others had not ended, and the project's checks and
+the release run were not started.
+
+==============================================  ==================================================
+Checks                                          Result
+==============================================  ==================================================
+size, structure, placement, crossings, equiv,   pass
+design, grid, bench, coverage, rtl,
+parasitics, electrical, macros, corners, lvs,
+exceptions, constrained, sdc, power, gatesim,
+routing, ir, mutants
+slack                                           fail: setup −3.4 ps at SS in func,
+                                                ``u_cur_ring.u_search_stream.buffer[114]`` to
+                                                ``u_cur_ring.search_column[14]``, 4 of 19,282
+                                                endpoints, −5.1 ps in all
+clocks                                          fail: slew 108.8 ps at TT (at most 60) at 9 of
+                                                9,321 clock pins, worst ``u_winner.valid_q[2]``
+==============================================  ==================================================
+
+The setup miss is on the pop side of the current ring, the path that the
+ECO's estimate put at +0.8 ps. The clock-slew miss is new in release 2.0;
+its cause was not read.
+
+The final database holds 54,558 standard cells, 8,584 of them repair
+buffers. ``runs/r14_layout.png`` is its picture, drawn by
+``flow/layout_picture.py`` in the finish stage of r14 and copied from the
+build: the current-ring logic (red) runs along the whole band under the
+wall, away from its four RAMs at the west end.
 
 Causes
 ======
@@ -81,5 +114,5 @@ sizing choice is then taken again on that flow, with both settings placed.
 Not checked
 ===========
 
-Nothing after the ECO's repair: the final database, the views, the
-``signoff`` run, the release run and the project's checks.
+The sign-off checks that had not ended (among them drc, antenna, levels and
+goals), the release run and the project's checks.

@@ -29,9 +29,9 @@ it. The tables below give release 1.1's figures unless they name release
 
 Release 2.0 (section below) cuts the line rings by 56% and widens the search
 to `SEARCH_X` = 5 at the same latency. Its RTL passes the testbench,
-coverage and mutants, and its layout is placed with setup met; its whole
-sign-off run is recorded in `runs/r14_release_2_0.rst` with what remains
-open.
+coverage and mutants; its first whole sign-off run misses setup by 3.4 ps
+and the clock-slew limit at 9 pins, as `runs/r14_release_2_0.rst` records
+with what remains open.
 
 ## Targets and results
 
@@ -78,8 +78,8 @@ is not known. The points that `doc/integration.rst` lists as not checked
 (section 3) stay open. Release 2.0 is not signed off; its open items are
 listed in its section below and in `doc/design_review.rst` (section 4.1).
 `make signoff` at the head of the tree builds release 2.0, whose sign-off
-run was not reached (r14 was stopped in the ECO), so no failing check of it
-is known by name and `signoff/pending` lists none.
+fails `slack` and `clocks` (run r14); `signoff/pending` lists no row for
+them, because release 2.0 is not being released.
 
 ## Repository
 
@@ -157,16 +157,19 @@ run r14 for the layout, as each row names.
 | Wire length, detailed route | 481 mm | 820 mm (r14) |
 
 Release 2.0 is not signed off. Its clean run r14 (commit 438cb94, record
-`runs/r14_release_2_0.rst`) routed with no violation, and the ECO's repair
-reached +0.8 ps of setup and +10.0 ps of hold on its estimate, but the run
-was stopped in the ECO's own detailed route, so it has no final database,
-no sign-off verdict and no project checks. The open items, with their
-causes, are: the row masks are decoded from the sequencer's restart line in
+`runs/r14_release_2_0.rst`, picture `runs/r14_layout.png`) routed with no
+violation and its ECO ended with no routing violation. Of the sign-off
+checks that had ended when this was written, all passed but two: `slack`
+(setup −3.4 ps at SS on 4 of 19,282 endpoints, the current ring's pop side)
+and `clocks` (9 clock pins at 108.8 ps of slew at TT against 60 ps). The
+release run and the project's checks of r14 were not reached. The causes
+found are: the row masks are decoded from the sequencer's restart line in
 one cycle (−59.7 ps at global route); the pop side of each stream crosses
 from the RAM pin channels to the readers with sixty bits a RAM (4,924
-long-wire buffers, 501 pins over the slew limit before the ECO, 820 mm of
-wire); and with that placement setting 5 has 53,949 cells after the clock
-tree, so the sizing choice has to be taken again on the final flow.
+long-wire buffers at the clock tree, 8,584 repair buffers in the final
+54,558 cells, 820 mm of wire); and with that placement setting 5 has 53,949
+cells after the clock tree, so the sizing choice has to be taken again on
+the final flow.
 
 ## Release 1.1
 
