@@ -47,10 +47,12 @@ with no violation::
 Sign-off
 ========
 
-``signoff run`` inside ``make signoff`` judged the final database. The
-checks that had ended when the session's work was committed are given in
-the following table; the others had not ended, and the project's checks and
-the release run were not started.
+``signoff run`` inside ``make signoff`` judged the final database and gave
+SIGNOFF FAIL with 25 checks passed and two failed, as the following table
+gives. Lock, frozen, antenna, rebuilt, levels, faults and record had nothing
+to judge in this clone. The project's checks had started (check-floorplan
+passed) when the run was stopped to land the session's work, and the release
+run was not started.
 
 ==============================================  ==================================================
 Checks                                          Result
@@ -59,7 +61,7 @@ size, structure, placement, crossings, equiv,   pass
 design, grid, bench, coverage, rtl,
 parasitics, electrical, macros, corners, lvs,
 exceptions, constrained, sdc, power, gatesim,
-routing, ir, mutants
+routing, ir, mutants, drc, goals
 slack                                           fail: setup −3.4 ps at SS in func,
                                                 ``u_cur_ring.u_search_stream.buffer[114]`` to
                                                 ``u_cur_ring.search_column[14]``, 4 of 19,282
@@ -114,5 +116,4 @@ sizing choice is then taken again on that flow, with both settings placed.
 Not checked
 ===========
 
-The sign-off checks that had not ended (among them drc, antenna, levels and
-goals), the release run and the project's checks.
+The release run and the project's checks after check-floorplan.

@@ -158,11 +158,12 @@ run r14 for the layout, as each row names.
 
 Release 2.0 is not signed off. Its clean run r14 (commit 438cb94, record
 `runs/r14_release_2_0.rst`, picture `runs/r14_layout.png`) routed with no
-violation and its ECO ended with no routing violation. Of the sign-off
-checks that had ended when this was written, all passed but two: `slack`
-(setup −3.4 ps at SS on 4 of 19,282 endpoints, the current ring's pop side)
-and `clocks` (9 clock pins at 108.8 ps of slew at TT against 60 ps). The
-release run and the project's checks of r14 were not reached. The causes
+violation and its ECO ended with no routing violation. Sign-off gave
+SIGNOFF FAIL with 25 checks passed, `drc`, `lvs`, `goals` and `electrical`
+among them, and two failed: `slack` (setup −3.4 ps at SS on 4 of 19,282
+endpoints, the current ring's pop side) and `clocks` (9 clock pins at
+108.8 ps of slew at TT against 60 ps). The release run and most project
+checks of r14 were not reached. The causes
 found are: the row masks are decoded from the sequencer's restart line in
 one cycle (−59.7 ps at global route); the pop side of each stream crosses
 from the RAM pin channels to the readers with sixty bits a RAM (4,924
