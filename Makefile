@@ -171,6 +171,52 @@ check-floorplan-bad: place
 # Bench, back end and the project's own checks
 # ------------------------------------------------------------------------------
 include tb/sim.mk
+
+# ------------------------------------------------------------------------------
+# RTL assertions in every bench run
+# ------------------------------------------------------------------------------
+# The bench of sign-off builds without Verilator's --assert, so the RTL's
+# immediate assertions (ring access, slot use, stream counters) run here: the
+# same bench and runs, built with --assert. The bad case edits one assertion
+# into a false claim, and its run must stop on it.
+ASSERT_DIR := build/sim-assert
+ASSERT_BUILD = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --x-assign unique --x-initial unique \
+	  --top-module tms_tb -I$(2) --Mdir $(1)/obj -o Vtms_tb -j 4 \
+	  $(SIM_MODELS) $(patsubst rtl/%,$(2)/%,$(SIM_RTL)) $(SIM_BENCH) > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+
+.PHONY: sim-assert sim-assert-bad
+sim-assert: $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) design.json
+	@rm -rf $(ASSERT_DIR) && mkdir -p $(ASSERT_DIR)
+	@$(call ASSERT_BUILD,$(ASSERT_DIR),rtl)
+	@$(SIM_JSON) 'd["bench"]["plusargs"]' | { \
+	  failed=0; runs=0; \
+	  while read -r args; do \
+	    name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
+	    log=$(ASSERT_DIR)/run.$$name.log; \
+	    $(ASSERT_DIR)/obj/Vtms_tb $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    runs=$$((runs + 1)); \
+	    if grep -q 'Assertion failed\|%Error\|BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then \
+	      echo "FAIL  $$name: $$(grep -m1 'Assertion failed\|%Error\|BENCH FAIL' $$log || echo 'no BENCH PASS')"; failed=1; \
+	    else \
+	      echo "PASS  $$name"; \
+	    fi; \
+	  done; \
+	  test $$runs -gt 0 || { echo "sim-assert: no runs"; exit 1; }; \
+	  exit $$failed; }
+
+sim-assert-bad: $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) design.json tests/cases/assert_false.sed
+	@rm -rf $(ASSERT_DIR)-bad && mkdir -p $(ASSERT_DIR)-bad/rtl
+	@cp rtl/*.sv $(ASSERT_DIR)-bad/rtl/
+	@sed -i -f tests/cases/assert_false.sed $(ASSERT_DIR)-bad/rtl/tms_ref_ring.sv
+	@cmp -s rtl/tms_ref_ring.sv $(ASSERT_DIR)-bad/rtl/tms_ref_ring.sv \
+	    && { echo "sim-assert-bad: the case did not change the RTL"; exit 1; } || true
+	@$(call ASSERT_BUILD,$(ASSERT_DIR)-bad,$(ASSERT_DIR)-bad/rtl)
+	@$(ASSERT_DIR)-bad/obj/Vtms_tb +test=workload +period_ns=$(SIM_PERIOD) > $(ASSERT_DIR)-bad/run.log 2>&1 || true
+	@grep -m1 'tms_ref_ring.sv:[0-9]*: Assertion failed' $(ASSERT_DIR)-bad/run.log \
+	    || { tail -5 $(ASSERT_DIR)-bad/run.log; echo "sim-assert-bad: the false assertion did not stop the run"; exit 1; }
+	@echo "sim-assert-bad: the false assertion stopped the run"
 include tests/kit.mk
 include tests/backend.mk
 include flow/views.mk
@@ -181,7 +227,7 @@ include flow/notch.mk
 # ------------------------------------------------------------------------------
 # Each step runs whatever the others gave; the last line counts them.
 SIGNOFF_CONFIG := signoff/tms.toml
-CI_STEPS := ci-model ci-function ci-place ci-early ci-floorplan ci-floorplan-bad units units-bad
+CI_STEPS := ci-model ci-function sim-assert sim-assert-bad ci-place ci-early ci-floorplan ci-floorplan-bad units units-bad
 
 .PHONY: ci $(CI_STEPS) model
 ci:
@@ -214,7 +260,7 @@ ci-floorplan-bad: check-floorplan-bad
 # ------------------------------------------------------------------------------
 # Sign-off: every stage to GDS, the views, signoff and the project's checks
 # ------------------------------------------------------------------------------
-SIGNOFF_STEPS := signoff-run check-floorplan check-extras check-extras-bad check-kit check-kit-bad views-bad \
+SIGNOFF_STEPS := signoff-run sim-assert sim-assert-bad check-floorplan check-extras check-extras-bad check-kit check-kit-bad views-bad \
                  notch-trial notch-trial-bad
 
 .PHONY: signoff signoff-run

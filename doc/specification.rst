@@ -286,8 +286,9 @@ read, and the stream takes it in that cycle into a word register beside the
 pin channel. The landing runs on the ungated clock, so a stall in that cycle
 does not lose the word. A word is therefore usable two cycles after its read
 (U = 2). A stream restarts only once the reads of its line are all issued, so
-no read falls in a restart cycle, and the first read of a line uses the slots
-of that line.
+no read falls in a restart cycle, and the first read of a line reads the slots
+of that line (in the reference ring a superset of them in the cycle after the
+restart, as below).
 
 Each stream holds two words of every macro of its ring, in registers beside
 the macro's pin channel, and each row then selects its macro. The count of
@@ -300,6 +301,26 @@ t − 3·(S − 2) + 1, where t is the first pop of word k. It must be usable at
 t + 3, so S = 2 needs U ≤ 2 and S = 3 needs U ≤ 5. A stream is primed, and a
 line may start on it, when two words are landed, or one is landed and the
 next is in flight, or the rest of the line is landed.
+
+The pixel of each macro is selected beside its words, by one-hot selects
+copied for each macro. In the current ring that pixel is registered there on
+the pipeline clock, together with a copy of the row masks, and the row's macro
+is chosen behind those registers. These registers take the place of the
+column registers, so the long wires to the search and the compensation start
+at a register (the column path from the words placed at −47.7 ps at global
+route in run r14).
+
+In the reference ring the row masks are decoded in the cycle after the
+restart, from registers that the restart loads with the line, the base slot
+and the last line. The decode then runs from the ring's own registers and not
+behind the sequencer's restart logic, where it placed at −59.7 ps at global
+route in run r14. The first pop of a line comes two cycles after its restart
+at the earliest (a read, its landing, then the pop), when the masks are
+loaded. A read in the cycle after the restart enables all eight macros: the
+extra words land in slots that no row selects, and a write into a free slot
+in that cycle keeps the macro's address by priority, so it costs only the
+power of a read. The ring's assertions check the macros that each line uses,
+in that cycle too.
 
 4.3 Current ring
 ----------------
@@ -340,7 +361,7 @@ row only after the last of those reads, so one word per block is enough.
 
 The registers of each ring follow from its access schedule at D = 40, as the
 following table gives. Flop counts are those of the synthesized netlist of
-run r13 at ``SEARCH_X`` = 5, with release 1.1 counted the same way. Each
+run r15 at ``SEARCH_X`` = 5, with release 1.1 counted the same way. Each
 stream holds two words (section 4.2) of every macro of its ring, so a stream
 of the reference ring holds 2 · 8 · 30 = 480 bits and one of the current ring
 240. The words of a macro sit beside its pin channel. When the rows were
@@ -348,7 +369,9 @@ assembled before the words instead (three words a row and a shared landing
 select), the read path placed at −207 ps at SS (run r13). The write port of
 the reference ring is registered once for each macro pair, because the write
 data otherwise placed at −69 ps. The write-behind and the column registers
-are pipeline delays that depend on D only.
+(in the current ring, the pixel registers by macro) are pipeline delays that
+depend on D only. The reference ring's row masks take the restart values in
+registers of their own (section 4.2).
 
 ===================================  ==========  ==========  ==========  ==========
 Registers                            Reference   Current     Reference   Current
@@ -357,13 +380,13 @@ Registers                            Reference   Current     Reference   Current
 Stream words                         960         480         990         540
 Pixel selects, one-hot by macro      96          48          0           0
 Stream counters and flags            117         117         127         127
-Row masks and selects                106         32          20          12
-Column registers                     110         60          110         60
+Row masks, selects, restart values   162         56          20          12
+Column registers, or pixel by macro  110         80          110         60
 Write port, one per macro pair       180         0           0           0
 RAM wrapper registers                0           0           592         296
 Write-behind delay, 20 pixels        0           300         0           300
 Word assembly and write queue        0           123         0           123
-Total flops                          1,569       1,160       1,839       1,458
+Total flops                          1,625       1,204       1,839       1,458
 Clock gates                          4           4           0           0
 ===================================  ==========  ==========  ==========  ==========
 

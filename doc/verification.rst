@@ -64,7 +64,10 @@ logic. The two branches left uncovered are in ``rtl/tms_sequencer.sv``. The
 true arm of line 208 needs a frame of fewer than two lines, which the
 height register cannot hold. The else arm of line 429 needs a stall in the
 cycle after a search line ends, which no run gives. Release 1.1 (commit
-dcf00cc, ten runs) gave 100% and 99.7%, 28 of 30 and 15 of 20.
+dcf00cc, ten runs) gave 100% and 99.7%, 28 of 30 and 15 of 20. At the RTL
+of run r15 (pixel registers by macro in the current ring, row masks decoded
+after the restart in the reference ring) the same run gave 100% and 99.5%,
+28 of 30 and 15 of 20, with the same seven survivors.
 
 The seven surviving mutants were read one by one and are listed in the
 following table. The same seven changes survived at commit 5464386 (the first
@@ -106,6 +109,10 @@ input that it is seen to fail on.
 ==============================  ================================================  ====================================
 Check                           What it reads                                     Failing case
 ==============================  ================================================  ====================================
+``make sim-assert``             Every bench run on the RTL built with             ``sim-assert-bad``: one assertion
+                                Verilator's ``--assert``, so that the RTL's       of the reference ring edited into
+                                assertions run; sign-off's bench builds without   a false claim
+                                it and runs none of them
 ``make scan-shift``             Every chain of the final netlist shifted in       ``scan-shift-bad``: a broken chain
                                 Icarus, patterns out inverted as the SDFH cells
                                 give them
@@ -134,6 +141,13 @@ failing case (``make signoff``: 9 steps passed, 0 failed); in run r10 every one 
 check, which found one buffer input at 68.1 ps at TT; in run r08 all passed.
 The RTL comparison of sign-off (``rtl``) passed on the final netlists of r08,
 r10, r11 and r12.
+
+The RTL assertions (one request per macro and cycle, no write into a slot
+that a stream still reads, a pop finds its word landed and its row masks
+decoded, the stream counters and flags) ran in no bench before run r15,
+because sign-off's bench builds without ``--assert``. ``make sim-assert`` runs
+them in all eleven runs; at the RTL of run r15 none failed, and its failing
+case stops on the edited assertion in the workload run.
 
 Sign-off's own gate-level runs (gatesim) passed every bench run on the
 synthesized and the final netlists of runs r04, r10, r11 and r12, from three random starts and

@@ -209,8 +209,9 @@ module tms_cur_ring #(
   logic [29:0] search_pixels;
   logic        search_finished;
 
-  tms_read_stream #(.ROWS(3), .SLOTS(4)) u_search_stream (
+  tms_read_stream #(.ROWS(3), .SLOTS(4), .SLOT_REGISTERS(1'b1)) u_search_stream (
     .clock        (clock),
+    .clock_pipe   (clock_pipe),
     .test_enable  (test_enable),
     .reset        (reset),
     .advance      (advance),
@@ -234,8 +235,9 @@ module tms_cur_ring #(
   logic [29:0] gradient_pixels;
   logic        gradient_finished;
 
-  tms_read_stream #(.ROWS(3), .SLOTS(4)) u_gradient_stream (
+  tms_read_stream #(.ROWS(3), .SLOTS(4), .SLOT_REGISTERS(1'b1)) u_gradient_stream (
     .clock        (clock),
+    .clock_pipe   (clock_pipe),
     .test_enable  (test_enable),
     .reset        (reset),
     .advance      (advance),
@@ -253,11 +255,14 @@ module tms_cur_ring #(
     .pixel        (gradient_pixels)
   );
 
-  // Column registers
-  always_ff @(posedge clock_pipe) begin
-    search_column <= search_pixels;
-    gradient_column <= gradient_pixels;
-  end
+  // Column outputs
+  // The streams register each macro's pixel at its pin channel on the
+  // pipeline clock and choose the row's macro behind those registers, so the
+  // columns leave the ring with one AND-OR after a register, as a column
+  // register would give them, and the long wires to the search and the
+  // compensation start at a register.
+  assign search_column = search_pixels;
+  assign gradient_column = gradient_pixels;
 
   // ==========================================================================
   // Line RAMs

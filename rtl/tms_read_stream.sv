@@ -3,10 +3,12 @@
 // ============================================================================
 
 module tms_read_stream #(
-  parameter int ROWS  = 3,
-  parameter int SLOTS = 4
+  parameter int ROWS           = 3,
+  parameter int SLOTS          = 4,
+  parameter bit SLOT_REGISTERS = 1'b0
 ) (
   input  logic                 clock,
+  input  logic                 clock_pipe,
   input  logic                 reset,
   input  logic                 test_enable,
   input  logic                 advance,
@@ -245,7 +247,14 @@ module tms_read_stream #(
   end
 
   // Pixel select, then the row's macro
-  logic [SLOTS-1:0][9:0] slot_pixel;
+  // With SLOT_REGISTERS the selected pixel of every macro is registered on
+  // the pipeline clock beside the macro's words, together with a copy of the
+  // row select, and the row's macro is chosen behind those registers. The
+  // output then carries what a column register behind the row select would
+  // hold, and the path from the words stays at the pin channel.
+  logic [SLOTS-1:0][9:0]  slot_pixel;
+  logic [SLOTS-1:0][9:0]  row_pixel;
+  logic [ROWS*SLOTS-1:0]  row_mask;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -256,10 +265,29 @@ module tms_read_stream #(
         end
       end
     end
+  end
+
+  if (SLOT_REGISTERS) begin : g_slot_registers
+    logic [SLOTS-1:0][9:0] slot_q;
+    logic [ROWS*SLOTS-1:0] row_q;
+
+    always_ff @(posedge clock_pipe) begin
+      slot_q <= slot_pixel;
+      row_q <= row_select;
+    end
+
+    assign row_pixel = slot_q;
+    assign row_mask = row_q;
+  end else begin : g_slot_direct
+    assign row_pixel = slot_pixel;
+    assign row_mask = row_select;
+  end
+
+  always_comb begin
     pixel = '0;
     for (int row = 0; row < ROWS; row++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        pixel[row*10 +: 10] = pixel[row*10 +: 10] | (slot_pixel[slot] & {10{row_select[row*SLOTS + slot]}});
+        pixel[row*10 +: 10] = pixel[row*10 +: 10] | (row_pixel[slot] & {10{row_mask[row*SLOTS + slot]}});
       end
     end
   end

@@ -43,14 +43,58 @@ module tms_ref_ring (
   // Row placement
   // Consecutive lines sit in consecutive slots, so row r of a stream reads
   // the slot of its first row plus r. Rows beyond the frame repeat its edge
-  // line and read no macro of their own. Each row's slot is held one-hot
-  // from the restart, so the row select is an AND-OR of the eight macros.
+  // line and read no macro of their own. Each row's slot is held one-hot, so
+  // the row select is an AND-OR of the eight macros.
+  //
+  // Decode in the cycle after the restart
+  // The restart takes the line, the base slot and the last line into
+  // registers, and the selects are decoded from those in the next cycle, so
+  // the arithmetic runs from the ring's own registers and not behind the
+  // sequencer's restart logic. The first pop of a line comes two cycles
+  // after its restart at the earliest (a read, its landing, then the pop),
+  // when the selects are loaded. A read may come in the cycle right after
+  // the restart; for that cycle the macros used are all eight, a superset
+  // whose extra words no row selects. A write into a free slot in that
+  // cycle has the macro's address by priority, so the extra read costs no
+  // write, only the power of a read.
   logic [7:0] search_select [6];
   logic [7:0] search_uses;
   logic       search_reads;
   logic [7:0] compensate_select [5];
   logic [7:0] compensate_uses;
   logic       compensate_reads;
+
+  logic        search_decode;
+  logic [11:0] search_line_q;
+  logic [11:0] search_last_line_q;
+  logic [2:0]  search_base_q;
+  logic        compensate_decode;
+  logic [11:0] compensate_line_q;
+  logic [11:0] compensate_last_line_q;
+  logic [2:0]  compensate_base_q;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      search_decode <= 1'b0;
+      compensate_decode <= 1'b0;
+    end else begin
+      search_decode <= advance & search_restart;
+      compensate_decode <= advance & compensate_restart;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (advance & search_restart) begin
+      search_line_q <= search_line;
+      search_last_line_q <= search_last_line;
+      search_base_q <= search_base;
+    end
+    if (advance & compensate_restart) begin
+      compensate_line_q <= compensate_line;
+      compensate_last_line_q <= compensate_last_line;
+      compensate_base_q <= compensate_base;
+    end
+  end
 
   logic signed [13:0] search_row0;
   logic signed [13:0] search_row5;
@@ -59,12 +103,12 @@ module tms_ref_ring (
   logic signed [13:0] search_limit;
   logic signed [13:0] compensate_limit;
 
-  assign search_row0 = $signed({2'b00, search_line}) - 14'sd4;
-  assign search_row5 = $signed({2'b00, search_line}) + 14'sd1;
-  assign search_limit = $signed({2'b00, search_last_line});
-  assign compensate_row0 = $signed({2'b00, compensate_line}) - 14'sd2;
-  assign compensate_row4 = $signed({2'b00, compensate_line}) + 14'sd2;
-  assign compensate_limit = $signed({2'b00, compensate_last_line});
+  assign search_row0 = $signed({2'b00, search_line_q}) - 14'sd4;
+  assign search_row5 = $signed({2'b00, search_line_q}) + 14'sd1;
+  assign search_limit = $signed({2'b00, search_last_line_q});
+  assign compensate_row0 = $signed({2'b00, compensate_line_q}) - 14'sd2;
+  assign compensate_row4 = $signed({2'b00, compensate_line_q}) + 14'sd2;
+  assign compensate_limit = $signed({2'b00, compensate_last_line_q});
 
   logic [2:0] search_first;
   logic [2:0] search_top;
@@ -73,10 +117,10 @@ module tms_ref_ring (
   logic [2:0] compensate_top;
   logic [2:0] compensate_bottom;
 
-  assign search_first = search_base + search_row0[2:0];
+  assign search_first = search_base_q + search_row0[2:0];
   assign search_top = (search_row0 < 0) ? 3'(-search_row0) : 3'd0;
   assign search_bottom = (search_row5 > search_limit) ? 3'd5 - 3'(search_row5 - search_limit) : 3'd5;
-  assign compensate_first = compensate_base + compensate_row0[2:0];
+  assign compensate_first = compensate_base_q + compensate_row0[2:0];
   assign compensate_top = (compensate_row0 < 0) ? 3'(-compensate_row0) : 3'd0;
   assign compensate_bottom = (compensate_row4 > compensate_limit) ? 3'd4 - 3'(compensate_row4 - compensate_limit) : 3'd4;
 
@@ -113,14 +157,18 @@ module tms_ref_ring (
 
   always_ff @(posedge clock) begin
     if (advance & search_restart) begin
+      search_uses <= 8'hff;
+      search_reads <= ~search_dummy;
+    end else if (search_decode) begin
       search_select <= search_select_next;
       search_uses <= search_uses_next;
-      search_reads <= ~search_dummy;
     end
     if (advance & compensate_restart) begin
+      compensate_uses <= 8'hff;
+      compensate_reads <= ~compensate_dummy;
+    end else if (compensate_decode) begin
       compensate_select <= compensate_select_next;
       compensate_uses <= compensate_uses_next;
-      compensate_reads <= ~compensate_dummy;
     end
   end
 
@@ -149,6 +197,7 @@ module tms_ref_ring (
 
   tms_read_stream #(.ROWS(6), .SLOTS(8)) u_search_stream (
     .clock        (clock),
+    .clock_pipe   (clock_pipe),
     .test_enable  (test_enable),
     .reset        (reset),
     .advance      (advance),
@@ -174,6 +223,7 @@ module tms_ref_ring (
 
   tms_read_stream #(.ROWS(5), .SLOTS(8)) u_compensate_stream (
     .clock        (clock),
+    .clock_pipe   (clock_pipe),
     .test_enable  (test_enable),
     .reset        (reset),
     .advance      (advance),
@@ -261,15 +311,28 @@ module tms_ref_ring (
   end
 
   // Checks
+  // The macros that each line uses, also in the cycle after its restart,
+  // when the enables read all eight
+  logic [7:0] search_uses_line;
+  logic [7:0] compensate_uses_line;
+
+  assign search_uses_line = search_decode ? search_uses_next : search_uses;
+  assign compensate_uses_line = compensate_decode ? compensate_uses_next : compensate_uses;
+
   always_ff @(posedge clock) begin
     if (!reset) begin
       for (int i = 0; i < 8; i++) begin
-        // one request per macro and cycle
-        assert ({1'b0, write_hit[i]} + {1'b0, search_hit[i]} + {1'b0, compensate_hit[i]} <= 2'd1);
+        // one request per macro and cycle, counting the macros that the
+        // lines use
+        assert ({1'b0, write_hit[i]} + {1'b0, search_request & search_reads & search_uses_line[i]}
+                + {1'b0, compensate_request & compensate_reads & compensate_uses_line[i]} <= 2'd1);
         // the slot being filled is never one that a stream still reads
-        assert (!(write_hit[i] && search_reads && !search_finished && search_uses[i]));
-        assert (!(write_hit[i] && compensate_reads && !compensate_finished && compensate_uses[i]));
+        assert (!(write_hit[i] && search_reads && !search_finished && search_uses_line[i]));
+        assert (!(write_hit[i] && compensate_reads && !compensate_finished && compensate_uses_line[i]));
       end
+      // a pop finds the selects of its line decoded
+      assert (!(advance && search_pop && !search_restart && search_decode));
+      assert (!(advance && compensate_pop && !compensate_restart && compensate_decode));
     end
   end
 
