@@ -173,6 +173,46 @@ check-floorplan-bad: place
 include tb/sim.mk
 
 # ------------------------------------------------------------------------------
+# Row decode of the reference ring against its earlier form
+# ------------------------------------------------------------------------------
+# rtl/tms_row_decode.sv computes the row slots from the three low bits of the
+# line and one comparison; tests/cases/ring_decode_reference.sv keeps the
+# signed row arithmetic that it replaced. A SAT miter proves both equal over
+# all inputs for the search (6 rows) and the compensation (5 rows); the bad
+# case breaks the bottom clamp in a copy and must be refuted.
+DECODE_PROOF = for pair in search compensate; do \
+	  yosys -q -l $(1)/$$pair.log -p "read_slang $(2) tests/cases/ring_decode_reference.sv \
+	    --top equiv_$${pair}_reference --top equiv_$${pair}_design; proc; \
+	    miter -equiv -flatten -make_assert equiv_$${pair}_reference equiv_$${pair}_design miter_$$pair; \
+	    hierarchy -top miter_$$pair; flatten; sat -verify -prove-asserts miter_$$pair" > /dev/null 2>&1; \
+	  echo "$$pair $$?"; \
+	done
+
+.PHONY: decode-equiv decode-equiv-bad
+decode-equiv: rtl/tms_row_decode.sv tests/cases/ring_decode_reference.sv
+	@rm -rf build/decode-equiv && mkdir -p build/decode-equiv
+	@$(call DECODE_PROOF,build/decode-equiv,rtl/tms_row_decode.sv) > build/decode-equiv/results.txt
+	@failed=0; for pair in search compensate; do \
+	    if grep -q "^$$pair 0$$" build/decode-equiv/results.txt && grep -q 'SAT proof finished - no model found: SUCCESS' build/decode-equiv/$$pair.log; then \
+	        echo "decode-equiv: $$pair rows proved equal"; \
+	    else \
+	        echo "decode-equiv: $$pair rows not proved"; tail -5 build/decode-equiv/$$pair.log; failed=1; \
+	    fi; \
+	done; exit $$failed
+
+decode-equiv-bad: rtl/tms_row_decode.sv tests/cases/ring_decode_reference.sv tests/cases/row_decode_bad.sed
+	@rm -rf build/decode-equiv-bad && mkdir -p build/decode-equiv-bad
+	@sed -f tests/cases/row_decode_bad.sed rtl/tms_row_decode.sv > build/decode-equiv-bad/tms_row_decode.sv
+	@cmp -s rtl/tms_row_decode.sv build/decode-equiv-bad/tms_row_decode.sv \
+	    && { echo "decode-equiv-bad: the case did not change the decode"; exit 1; } || true
+	@$(call DECODE_PROOF,build/decode-equiv-bad,build/decode-equiv-bad/tms_row_decode.sv) > build/decode-equiv-bad/results.txt
+	@for pair in search compensate; do \
+	    grep -q 'SAT proof finished - model found: FAIL' build/decode-equiv-bad/$$pair.log \
+	        || { echo "decode-equiv-bad: the broken $$pair decode was not refuted"; tail -5 build/decode-equiv-bad/$$pair.log; exit 1; }; \
+	    echo "decode-equiv-bad: the broken $$pair decode was refuted"; \
+	done
+
+# ------------------------------------------------------------------------------
 # RTL assertions in every bench run
 # ------------------------------------------------------------------------------
 # The bench of sign-off builds without Verilator's --assert, so the RTL's
@@ -227,7 +267,7 @@ include flow/notch.mk
 # ------------------------------------------------------------------------------
 # Each step runs whatever the others gave; the last line counts them.
 SIGNOFF_CONFIG := signoff/tms.toml
-CI_STEPS := ci-model ci-function sim-assert sim-assert-bad ci-place ci-early ci-floorplan ci-floorplan-bad units units-bad
+CI_STEPS := ci-model ci-function sim-assert sim-assert-bad decode-equiv decode-equiv-bad ci-place ci-early ci-floorplan ci-floorplan-bad units units-bad
 
 .PHONY: ci $(CI_STEPS) model
 ci:
@@ -260,7 +300,7 @@ ci-floorplan-bad: check-floorplan-bad
 # ------------------------------------------------------------------------------
 # Sign-off: every stage to GDS, the views, signoff and the project's checks
 # ------------------------------------------------------------------------------
-SIGNOFF_STEPS := signoff-run sim-assert sim-assert-bad check-floorplan check-extras check-extras-bad check-kit check-kit-bad views-bad \
+SIGNOFF_STEPS := signoff-run sim-assert sim-assert-bad decode-equiv decode-equiv-bad check-floorplan check-extras check-extras-bad check-kit check-kit-bad views-bad \
                  notch-trial notch-trial-bad
 
 .PHONY: signoff signoff-run

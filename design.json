@@ -11,6 +11,7 @@
     "rtl/tms_ref_in.sv",
     "rtl/tms_read_stream.sv",
     "rtl/tms_cur_ring.sv",
+    "rtl/tms_row_decode.sv",
     "rtl/tms_ref_ring.sv",
     "rtl/tms_search.sv",
     "rtl/tms_winner.sv",
@@ -56,7 +57,8 @@
       "+test=borders",
       "+test=misframe",
       "+test=stalls +seed=3",
-      "+test=phases"
+      "+test=phases",
+      "+test=edge_motion"
     ]
   },
   "spec": "doc/specification.rst",

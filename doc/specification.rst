@@ -22,11 +22,12 @@ per image pipe, and nothing in the block depends on its placement.
 
 The horizontal search range is the parameter ``SEARCH_X``, which may be set
 from 4 to 8. The search has (2 · ``SEARCH_X`` + 1) · 3 candidates. The built
-design uses 5, with 33 candidates, because that setting came nearest the
-planned 48,000 placed cells after placement, clock tree and hold repair (run
-r13). Release 1.1 used 4. The placement of the stream words at the RAM pin
-channels, added afterwards, brought setting 5 to 53,949 cells after the clock
-tree (run r14), so the choice is to be taken again on the final flow.
+design uses 4, with 27 candidates, because that setting came nearest the
+planned 48,000 placed cells after placement, clock tree and hold repair on
+the final flow: 46,633 cells at 4 and 50,659 at 5 (run r15). Release 1.1 used
+4 as well. On the flow of run r13, before the stream words were placed at the
+RAM pin channels and the clock-tree passes were reworked, setting 5 came
+nearest (45,207 and 50,184 cells), and runs r13 and r14 were built at 5.
 
 The outline of section 6 is fixed. The RTL of release 1.1 was frozen at commit
 0946162. Release 2.0 changes the line rings (section 4.6) and the search
@@ -361,7 +362,7 @@ row only after the last of those reads, so one word per block is enough.
 
 The registers of each ring follow from its access schedule at D = 40, as the
 following table gives. Flop counts are those of the synthesized netlist of
-run r15 at ``SEARCH_X`` = 5, with release 1.1 counted the same way. Each
+run r15 at ``SEARCH_X`` = 4, with release 1.1 counted the same way. Each
 stream holds two words (section 4.2) of every macro of its ring, so a stream
 of the reference ring holds 2 · 8 · 30 = 480 bits and one of the current ring
 240. The words of a macro sit beside its pin channel. When the rows were

@@ -41,6 +41,9 @@ Run                     Content
 ``stalls``              Random gaps inside lines and a stalling reference
 ``phases``              Closed-loop frames 72 and 96 pixels wide at the shortest gap, so
                         that L mod 3 = 1 and line starts step through every ring phase
+``edge_motion``         Ramps that move one line past the top and the bottom edge with
+                        dx from -2 to 3, found at every ``SEARCH_X``, so that the
+                        compensation rows beyond the frame repeat the edge line
 ======================  ==================================================================
 
 The workload run gives 1.0 pixel a cycle and a latency of 472 cycles for every
@@ -48,9 +51,12 @@ pixel at a line period of 144, so D = 40 (commit dcf00cc, and again at
 ``SEARCH_X`` 4 to 8 on the rings of release 2.0 in run r13). The goal
 ``latency_d_cycles`` of ``signoff/tms.toml`` holds D at exactly 40.
 
-The cases are written for the built ``SEARCH_X`` (5 since release 2.0). For
-run r13 they were also written and run at 4, 6, 7 and 8, in a copy of the
-tree, and all eleven runs passed at each setting.
+The cases are written for the built ``SEARCH_X`` (4; runs r13 and r14 were
+built at 5). For run r13 they were also written and run at 4, 6, 7 and 8, in
+a copy of the tree, and all eleven runs then in the bench passed at each
+setting. The ``borders`` run holds a ramp that moves by dx = 5 through the
+corner, which the search reaches at 5 and above; ``edge_motion`` (run r15)
+moves ramps past the top and bottom edges within the range of 4.
 
 3. Coverage and mutants
 =======================
@@ -65,12 +71,19 @@ true arm of line 208 needs a frame of fewer than two lines, which the
 height register cannot hold. The else arm of line 429 needs a stall in the
 cycle after a search line ends, which no run gives. Release 1.1 (commit
 dcf00cc, ten runs) gave 100% and 99.7%, 28 of 30 and 15 of 20. At the RTL
-of run r15 (pixel registers by macro in the current ring, row masks decoded
-after the restart in the reference ring) the same run gave 100% and 99.5%,
-28 of 30 and 15 of 20, with the same seven survivors.
+of commit 50bb770 (pixel registers by macro in the current ring, row masks
+decoded after the restart in the reference ring, ``SEARCH_X`` = 5) the same
+run gave 100% and 99.5%, 28 of 30 and 15 of 20, with the same seven
+survivors. With the row decode in a module of its own and ``SEARCH_X`` = 4
+(run r15, eleven runs) it gave 100% and 99.5%, 27 of 30 and 15 of 20: the
+seven survivors below and one more in the row decode, also in the table.
+That one was made by hand in a copy of the RTL (bit 1 of the row index of
+compensation rows 2 and 3 forced to 1) and every run passed on it, as the
+table's reason predicts; a wider mutant made the same way (the clamped
+index of every compensation row) failed ``borders`` and ``edge_motion``.
 
-The seven surviving mutants were read one by one and are listed in the
-following table. The same seven changes survived at commit 5464386 (the first
+The seven surviving mutants of commit c63976d were read one by one and are
+listed in the following table, with the eighth of run r15. The same seven changes survived at commit 5464386 (the first
 ring arrangement of run r13, ``SEARCH_X`` = 4). There, every port of the
 eleven runs was recorded in every cycle on each mutated RTL and compared with
 the unmutated RTL, and the traces were equal; this was not repeated at
@@ -94,6 +107,10 @@ Current search stream pixel count bit 10 stuck at 0         Only extra reads pas
 Current search stream primed hold stuck at 0                The flag is read only in the wait after a
                                                             restart, where two landed words decide it
 ``~in_line`` stuck at 1 in the line start                   Redundant with the gap condition
+Compensation row decode, bit 1 of a clamped row index       Rows 2 and 3 of the five carry bit 1 for every
+stuck at 1                                                  line inside the frame (index 2 or 3); only a
+                                                            line past the last line, which the sequencer
+                                                            never restarts, would clear it
 Flush timer bit 17 stuck at 0                               Flush lines leave early after a stall of more
                                                             than 2^17 cycles before the last line; the
                                                             bench's cases hold no such stall
@@ -113,6 +130,8 @@ Check                           What it reads                                   
                                 Verilator's ``--assert``, so that the RTL's       of the reference ring edited into
                                 assertions run; sign-off's bench builds without   a false claim
                                 it and runs none of them
+``make decode-equiv``           SAT proof that the reference ring's row decode    ``decode-equiv-bad``: the bottom
+                                equals its earlier signed arithmetic              clamp reversed in a copy
 ``make scan-shift``             Every chain of the final netlist shifted in       ``scan-shift-bad``: a broken chain
                                 Icarus, patterns out inverted as the SDFH cells
                                 give them
@@ -146,8 +165,16 @@ The RTL assertions (one request per macro and cycle, no write into a slot
 that a stream still reads, a pop finds its word landed and its row masks
 decoded, the stream counters and flags) ran in no bench before run r15,
 because sign-off's bench builds without ``--assert``. ``make sim-assert`` runs
-them in all eleven runs; at the RTL of run r15 none failed, and its failing
-case stops on the edited assertion in the workload run.
+them in every run of ``design.json``; at the RTL of commit 50bb770 (eleven
+runs) and of run r15 (twelve) none failed, and its failing case stops on the
+edited assertion in the workload run.
+
+``make decode-equiv`` proves, with a SAT miter in Yosys, that the row decode
+of ``rtl/tms_row_decode.sv`` gives the same selects and used macros as the
+signed row arithmetic that it replaced (kept in
+``tests/cases/ring_decode_reference.sv``) over all lines, last lines and
+base slots, for the search and the compensation. Its failing case breaks
+the bottom clamp in a copy and is refuted for both.
 
 Sign-off's own gate-level runs (gatesim) passed every bench run on the
 synthesized and the final netlists of runs r04, r10, r11 and r12, from three random starts and

@@ -427,6 +427,23 @@ def case_phases():
     return {"": s}
 
 
+def case_edge_motion():
+    """Ramps moving up and down through the top and bottom rows.
+
+    The vectors point one line past the frame edge, so the compensation rows
+    beyond it repeat the edge line; with dx within the narrowest search range
+    (4) the search finds them at every built setting."""
+    s = Stream()
+    rng = np.random.default_rng(93)
+    ys, xs = np.mgrid[0:8, 0:64]
+    s.setup(64, 8, 0, 2, shifts(1, 1, 2), CURVE_A)
+    for dx, dy in ((3, -1), (-2, 1), (0, -1), (1, 1)):
+        ramp = 9 * xs + 70 * ys + rng.integers(0, 40, (8, 64))
+        s.reference(ramp)
+        s.frame(np.clip(tm.clamped(ramp, xs + dx, ys + dy) + rng.integers(-3, 4, (8, 64)), 0, 1023))
+    return {"": s}
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "widths": case_widths,
@@ -439,6 +456,7 @@ CASE_BUILDERS = {
     "misframe": case_misframe,
     "stalls": case_stalls,
     "phases": case_phases,
+    "edge_motion": case_edge_motion,
 }
 
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tms #(
-  parameter int SEARCH_X = 5
+  parameter int SEARCH_X = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -96,78 +96,45 @@ module tms_ref_ring (
     end
   end
 
-  logic signed [13:0] search_row0;
-  logic signed [13:0] search_row5;
-  logic signed [13:0] compensate_row0;
-  logic signed [13:0] compensate_row4;
-  logic signed [13:0] search_limit;
-  logic signed [13:0] compensate_limit;
+  // Selects of the next line, decoded from the restart values
+  logic [5:0][7:0] search_select_next;
+  logic [7:0]      search_uses_next;
+  logic [4:0][7:0] compensate_select_next;
+  logic [7:0]      compensate_uses_next;
 
-  assign search_row0 = $signed({2'b00, search_line_q}) - 14'sd4;
-  assign search_row5 = $signed({2'b00, search_line_q}) + 14'sd1;
-  assign search_limit = $signed({2'b00, search_last_line_q});
-  assign compensate_row0 = $signed({2'b00, compensate_line_q}) - 14'sd2;
-  assign compensate_row4 = $signed({2'b00, compensate_line_q}) + 14'sd2;
-  assign compensate_limit = $signed({2'b00, compensate_last_line_q});
+  tms_row_decode #(.ROWS(6), .ABOVE(4)) u_search_decode (
+    .line      (search_line_q),
+    .last_line (search_last_line_q),
+    .base      (search_base_q),
+    .select    (search_select_next),
+    .uses      (search_uses_next)
+  );
 
-  logic [2:0] search_first;
-  logic [2:0] search_top;
-  logic [2:0] search_bottom;
-  logic [2:0] compensate_first;
-  logic [2:0] compensate_top;
-  logic [2:0] compensate_bottom;
-
-  assign search_first = search_base_q + search_row0[2:0];
-  assign search_top = (search_row0 < 0) ? 3'(-search_row0) : 3'd0;
-  assign search_bottom = (search_row5 > search_limit) ? 3'd5 - 3'(search_row5 - search_limit) : 3'd5;
-  assign compensate_first = compensate_base_q + compensate_row0[2:0];
-  assign compensate_top = (compensate_row0 < 0) ? 3'(-compensate_row0) : 3'd0;
-  assign compensate_bottom = (compensate_row4 > compensate_limit) ? 3'd4 - 3'(compensate_row4 - compensate_limit) : 3'd4;
-
-  function automatic logic [7:0] row_select(input logic [2:0] first, input logic [2:0] top,
-                                            input logic [2:0] bottom, input int row);
-    logic [2:0] row_index;
-    if (3'(row) < top) begin
-      row_index = top;
-    end else if (3'(row) > bottom) begin
-      row_index = bottom;
-    end else begin
-      row_index = 3'(row);
-    end
-    return 8'(1) << (first + row_index);
-  endfunction
-
-  logic [7:0] search_select_next [6];
-  logic [7:0] search_uses_next;
-  logic [7:0] compensate_select_next [5];
-  logic [7:0] compensate_uses_next;
-
-  always_comb begin
-    search_uses_next = '0;
-    for (int row = 0; row < 6; row++) begin
-      search_select_next[row] = row_select(search_first, search_top, search_bottom, row);
-      search_uses_next = search_uses_next | search_select_next[row];
-    end
-    compensate_uses_next = '0;
-    for (int row = 0; row < 5; row++) begin
-      compensate_select_next[row] = row_select(compensate_first, compensate_top, compensate_bottom, row);
-      compensate_uses_next = compensate_uses_next | compensate_select_next[row];
-    end
-  end
+  tms_row_decode #(.ROWS(5), .ABOVE(2)) u_compensate_decode (
+    .line      (compensate_line_q),
+    .last_line (compensate_last_line_q),
+    .base      (compensate_base_q),
+    .select    (compensate_select_next),
+    .uses      (compensate_uses_next)
+  );
 
   always_ff @(posedge clock) begin
     if (advance & search_restart) begin
       search_uses <= 8'hff;
       search_reads <= ~search_dummy;
     end else if (search_decode) begin
-      search_select <= search_select_next;
+      for (int row = 0; row < 6; row++) begin
+        search_select[row] <= search_select_next[row];
+      end
       search_uses <= search_uses_next;
     end
     if (advance & compensate_restart) begin
       compensate_uses <= 8'hff;
       compensate_reads <= ~compensate_dummy;
     end else if (compensate_decode) begin
-      compensate_select <= compensate_select_next;
+      for (int row = 0; row < 5; row++) begin
+        compensate_select[row] <= compensate_select_next[row];
+      end
       compensate_uses <= compensate_uses_next;
     end
   end
