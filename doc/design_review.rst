@@ -357,13 +357,31 @@ Current-ring read net of 910.9 ps at global route,      Words placed at the pin-
 through a repair buffer legalized 130 µm away           read nets unbuffered (438cb94): read paths
 (clean run of c63976d, −120.0 ps)                       +750 ps placed; the same without the
                                                         placement of the words gave −251.9 ps
-Word placement adds 4,924 long-wire buffers, mostly     Open: setting 5 has 53,949 cells after the
-on the current-ring pop side (r14)                      clock tree against 50,184 in r13, so the
-                                                        sizing choice is to be taken again
-Global route −59.7 ps at SS, TNS −5,504 ps (r14):       Open: the masks are decoded from the
-22 levels from the output line through the row          sequencer's restart line in one cycle;
-masks of the compensation stream, and the pop side      r14 record
-Sign-off setup −3.4 ps at SS on 4 endpoints of the      Open: the ECO's estimate gave +0.8 ps;
-current ring's pop side (r14)                           the pop side is to move beside the words
-Clock slew 108.8 ps at TT at 9 clock pins (r14)         Open: cause not read
+Word placement adds 4,924 long-wire buffers, mostly     Sizing choice taken again on the final
+on the current-ring pop side (r14)                      flow (r15): 46,633 cells at 4 and 50,659
+                                                        at 5 after the clock tree, so 4 is built
+Global route −59.7 ps at SS, TNS −5,504 ps (r14):       Masks decoded in the cycle after the
+22 levels from the output line through the row          restart from the ring's own registers, in
+masks of the compensation stream, and the pop side      a shorter form proved equal (50bb770,
+                                                        2153734): +6.0 ps after the tree at 5 in
+                                                        the long form; result in the r15 record
+Sign-off setup −3.4 ps at SS on 4 endpoints of the      Current ring's pixel registered by macro
+current ring's pop side (r14)                           at the pin channel, its select and
+                                                        selects held there (50bb770): −176 ps
+                                                        placed before the select logic followed,
+                                                        +4.7 ps placed after; r15 record
+Clock slew 108.8 ps at TT at 9 clock pins (r14)         Cause read: the slew passes of the tree
+                                                        ran away (53 nets over after the builder,
+                                                        303 after six passes), twins climbing to
+                                                        the root; on r14's placement 253 ps at
+                                                        tree pins at TT. Four static levels of
+                                                        the builder, no twin for a net whose
+                                                        driver takes a slow input, and passes
+                                                        again after the balance: 4 nets over
+                                                        50 ps at SS after the tree (r15); r15
+                                                        record
+RTL assertions were run by no bench: sign-off's bench   ``make sim-assert`` builds the bench with
+builds without ``--assert``                             ``--assert`` and runs every run, with a
+                                                        failing case (50bb770), in CI and
+                                                        ``make signoff``
 ======================================================  ==========================================

@@ -133,12 +133,18 @@ detailed_placement
 # ------------------------------------------------------------------------------
 # Smaller buffers in the list keep the leaves sharp. Gates are clustered as
 # macro sinks, which by default may lie 330 um apart.
+# With the stream words on gated clocks, fewer registers hang on the free tree
+# and the builder gave it three levels: eight nets of up to 35 loads over 230
+# um, which the slew passes below could not bring under the bar (run r14: 303
+# nets over after six passes, 253 ps on tree pins at TT after routing). Four
+# static levels halve those nets (run r15).
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 40 \
+    -num_static_layers [setting CTS_STATIC_LAYERS 4] \
     -macro_clustering_size 4 \
     -macro_clustering_max_diameter 50 \
     -distance_between_buffers 50 \
@@ -351,83 +357,104 @@ set next_gate {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7
 set twins 0
 set gates_upsized 0
 set slew_passes [setting CLOCK_SLEW_PASSES 6]
-for {set pass 1} {$pass <= $slew_passes} {incr pass} {
-    estimate_parasitics -placement
-    set slow_nets {}
-    set worst 0.0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set slew [clock_net_slew $net]
-        set worst [expr {max($worst, $slew)}]
-        if {$slew > $clock_slew} {
-            lappend slow_nets $net
-        }
-    }
-    puts [format "cts: pass %d, %d clock nets over %s ps at SS, worst %.1f ps" $pass [llength $slow_nets] $clock_slew $worst]
-    if {[llength $slow_nets] == 0} {
-        break
-    }
-    foreach net $slow_nets {
-        set driver NULL
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } else {
-                lappend loads $iterm
+# One round of slew passes over the whole tree
+proc slew_passes {passes label} {
+    global block clock_slew next_gate twins gates_upsized
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        estimate_parasitics -placement
+        set slow_nets {}
+        set worst 0.0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set slew [clock_net_slew $net]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $clock_slew} {
+                lappend slow_nets $net
             }
         }
-        if {$driver eq "NULL" || [llength $loads] < 2} {
-            continue
+        puts [format "cts: %s pass %d, %d clock nets over %s ps at SS, worst %.1f ps" $label $pass [llength $slow_nets] $clock_slew $worst]
+        if {[llength $slow_nets] == 0} {
+            break
         }
-        set master [[$driver getMaster] getName]
-        if {[dict exists $next_gate $master]} {
-            $driver swapMaster [[ord::get_db] findMaster [dict get $next_gate $master]]
-            incr gates_upsized
-            continue
+        set upstream 0
+        foreach net $slow_nets {
+            set driver NULL
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    lappend loads $iterm
+                }
+            }
+            if {$driver eq "NULL" || [llength $loads] < 2} {
+                continue
+            }
+            set master [[$driver getMaster] getName]
+            if {[dict exists $next_gate $master]} {
+                $driver swapMaster [[ord::get_db] findMaster [dict get $next_gate $master]]
+                incr gates_upsized
+                continue
+            }
+            if {![string match BUF* $master]} {
+                continue
+            }
+            # A net whose driver already takes a slow input inherits its slew; a
+            # twin would only load the slow net above it, which this pass treats
+            # itself. In run r14 such twins climbed the tree pass by pass.
+            set input_pin [sta::find_pin "[$driver getName]/A"]
+            set input_slew 0.0
+            foreach vertex [$input_pin vertices] {
+                foreach edge {rise fall} {
+                    set input_slew [expr {max($input_slew, [$vertex slew_scenes_string $edge $::slow_scene max 0 3])}]
+                }
+            }
+            if {$input_slew > $clock_slew} {
+                incr upstream
+                continue
+            }
+            if {[llength [[[$driver findITerm A] getNet] getBTerms]]} {
+                continue
+            }
+            lassign [sink_box $loads] x0 y0 x1 y1
+            set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+            set keyed {}
+            foreach iterm $loads {
+                lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+            }
+            set keyed [lsort -integer -index 0 $keyed]
+            set half [expr {[llength $keyed] / 2}]
+            set first {}
+            set second {}
+            foreach pair [lrange $keyed 0 [expr {$half - 1}]] {
+                lappend first [lindex $pair 1]
+            }
+            foreach pair [lrange $keyed $half end] {
+                lappend second [lindex $pair 1]
+            }
+            set twin [odb::dbInst_create $block [$driver getMaster] clkbuf_twin_$twins]
+            set output [odb::dbNet_create $block clknet_twin_$twins]
+            $output setSigType CLOCK
+            [$twin findITerm A] connect [[$driver findITerm A] getNet]
+            [$twin findITerm Y] connect $output
+            foreach iterm $second {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            foreach {inst part} [list $driver $first $twin $second] {
+                lassign [sink_box $part] x0 y0 x1 y1
+                $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+                $inst setPlacementStatus PLACED
+            }
+            incr twins
         }
-        if {![string match BUF* $master]} {
-            continue
-        }
-        if {[llength [[[$driver findITerm A] getNet] getBTerms]]} {
-            continue
-        }
-        lassign [sink_box $loads] x0 y0 x1 y1
-        set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
-        set keyed {}
-        foreach iterm $loads {
-            lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
-        }
-        set keyed [lsort -integer -index 0 $keyed]
-        set half [expr {[llength $keyed] / 2}]
-        set first {}
-        set second {}
-        foreach pair [lrange $keyed 0 [expr {$half - 1}]] {
-            lappend first [lindex $pair 1]
-        }
-        foreach pair [lrange $keyed $half end] {
-            lappend second [lindex $pair 1]
-        }
-        set twin [odb::dbInst_create $block [$driver getMaster] clkbuf_twin_$twins]
-        set output [odb::dbNet_create $block clknet_twin_$twins]
-        $output setSigType CLOCK
-        [$twin findITerm A] connect [[$driver findITerm A] getNet]
-        [$twin findITerm Y] connect $output
-        foreach iterm $second {
-            $iterm disconnect
-            $iterm connect $output
-        }
-        foreach {inst part} [list $driver $first $twin $second] {
-            lassign [sink_box $part] x0 y0 x1 y1
-            $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-            $inst setPlacementStatus PLACED
-        }
-        incr twins
+        puts "cts: $label pass $pass, $upstream nets left to the slow net above them"
+        detailed_placement -max_displacement {100 100}
     }
-    detailed_placement -max_displacement {100 100}
 }
+slew_passes $slew_passes tree
 
 # ------------------------------------------------------------------------------
 # Latency balance at the slow corner
@@ -634,6 +661,12 @@ puts [format "cts: %d delay buffers; register clock pins from %.1f to %.1f ps at
 
 
 # Clock slew after the twins and the delay buffers
+# The delay buffers change the loads of the nets that take them, and in run
+# r15 sixteen nets were over 50 ps after the balance (worst 112 ps, two-load
+# gate outputs). A second round of slew passes follows the balance; a twin
+# keeps its level's depth, so the balance holds.
+slew_passes [setting CLOCK_SLEW_PASSES_AFTER 3] balanced
+
 estimate_parasitics -placement
 set worst 0.0
 set over 0

@@ -56,13 +56,35 @@ foreach inst [$block getInsts] {
     }
 }
 set mouth_offset [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-set moved 0
+# In the current ring, the pixel selects of each RAM (one-hot flops copied
+# per RAM) and its registered pixel go to the same mouth, so that the path
+# from the words to the pixel register stays at the pin channel. The
+# reference ring's selects stay free: its pixel is registered beside the
+# readers, and selects at the mouths took the pipeline advance across the
+# wall (-4.1 ps after the tree, run r15). Global
+# placement pulled the current ring's pixel registers toward their readers,
+# 13 wire buffers from the words (-7.1 ps at placement, run r15).
+proc mouth_slot {name} {
+    if {[regexp {^(u_cur_ring|u_ref_ring)\.u_[a-z]+_stream\.buffer\\?\[(\d+)\\?\]} $name -> ring index]} {
+        set slots [expr {$ring eq "u_ref_ring" ? 8 : 4}]
+        return [list $ring word [expr {($index % ($slots * 30)) / 30}]]
+    }
+    if {[regexp {^(u_cur_ring)\.u_[a-z]+_stream\.pick\\?\[(\d+)\\?\]} $name -> ring index]} {
+        return [list $ring pick [expr {$index / 6}]]
+    }
+    if {[regexp {^(u_cur_ring)\.u_[a-z]+_stream\.g_slot_registers\.slot_q\\?\[(\d+)\\?\]} $name -> ring index]} {
+        return [list $ring pixel [expr {$index / 10}]]
+    }
+    return {}
+}
+set moved {word 0 pick 0 pixel 0}
+set mouth_cells {}
 foreach inst [$block getInsts] {
-    if {![regexp {^(u_cur_ring|u_ref_ring)\.u_[a-z]+_stream\.buffer\\?\[(\d+)\\?\]} [$inst getName] -> ring index]} {
+    set found [mouth_slot [$inst getName]]
+    if {$found eq ""} {
         continue
     }
-    set slots [expr {$ring eq "u_ref_ring" ? 8 : 4}]
-    set slot  [expr {($index % ($slots * 30)) / 30}]
+    lassign $found ring kind slot
     # Database names keep the netlist's escaped brackets
     set macro [$block findInst "$ring.g_line\\\[$slot\\\].u_ram.u_macro"]
     if {$macro eq "NULL"} {
@@ -73,27 +95,71 @@ foreach inst [$block getInsts] {
     }
     set pin [[$macro findITerm "rd_out\[0\]"] getBBox]
     $inst setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {$wall_bottom - $mouth_offset}]
-    incr moved
+    dict incr moved $kind
+    lappend mouth_cells $inst
 }
-# Two streams a ring, two words of 30 bits for each of 8 and 4 RAMs
-if {$moved != 2 * 2 * (8 + 4) * 30} {
-    error "place: $moved stream word registers, expected [expr {2 * 2 * (8 + 4) * 30}]"
+# The pixel select between the words and a pixel register goes to the same
+# mouth: global placement had put it beside the readers before the registers
+# moved, and incremental placement left it there, 300 um from both ends
+# (-176 ps at placement, run r15).
+proc mouth_cone {inst x y depth} {
+    set cells {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach source [[$iterm getNet] getITerms] {
+            if {![$source isOutputSignal]} {
+                continue
+            }
+            set driver [$source getInst]
+            if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$driver getMaster] getName]] || [[$driver getMaster] isBlock]} {
+                continue
+            }
+            $driver setLocation $x $y
+            $driver setPlacementStatus PLACED
+            lappend cells $driver
+            # Buffers that global placement kept from its timing repair do
+            # not count as a level
+            set next [expr {[regexp {^(BUF|INV)} [[$driver getMaster] getName]] ? $depth : $depth - 1}]
+            if {$next > 0} {
+                lappend cells {*}[mouth_cone $driver $x $y $next]
+            }
+        }
+    }
+    return $cells
+}
+# They are held with the registers through the incremental placement, which
+# otherwise spread them 300 um again (-28.9 ps at placement, run r15).
+set cone_cells {}
+foreach inst $mouth_cells {
+    if {[string match "*g_slot_registers.slot_q*" [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend cone_cells {*}[mouth_cone $inst $x $y 4]
+    }
+}
+set cone_cells [lsort -unique $cone_cells]
+lappend mouth_cells {*}$cone_cells
+puts "place: [llength $cone_cells] cells of the pixel selects at the mouths"
+# Two streams a ring: two words of 30 bits for each of 8 and 4 RAMs, and six
+# select flops and 10 pixel bits for each of the current ring's 4 RAMs
+set expected [dict create word [expr {2 * 2 * (8 + 4) * 30}] pick [expr {2 * 4 * 6}] pixel [expr {2 * 4 * 10}]]
+dict for {kind count} $expected {
+    if {[dict get $moved $kind] != $count} {
+        error "place: [dict get $moved $kind] stream $kind registers at the mouths, expected $count"
+    }
 }
 # Cells that global placement left in the pin channels travel to the rows as
 # in the detailed placement below.
 detailed_placement -max_displacement {200 200}
-foreach inst [$block getInsts] {
-    if {[regexp {^u_(cur|ref)_ring\.u_[a-z]+_stream\.buffer\\?\[} [$inst getName]]} {
-        $inst setPlacementStatus FIRM
-    }
+foreach inst $mouth_cells {
+    $inst setPlacementStatus FIRM
 }
 global_placement -incremental -timing_driven -routability_driven -density [setting PLACE_DENSITY 0.60]
-foreach inst [$block getInsts] {
-    if {[regexp {^u_(cur|ref)_ring\.u_[a-z]+_stream\.buffer\\?\[} [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $mouth_cells {
+    $inst setPlacementStatus PLACED
 }
-puts "place: $moved stream word registers at the mouths of their RAM pin channels"
+puts "place: [dict get $moved word] stream word, [dict get $moved pick] select and [dict get $moved pixel] pixel registers at the mouths of their RAM pin channels"
 
 save_stage 3_1_global
 
