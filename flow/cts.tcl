@@ -358,12 +358,53 @@ set twins 0
 set gates_upsized 0
 set slew_passes [setting CLOCK_SLEW_PASSES 6]
 # One round of slew passes over the whole tree
+# A leaf net routes on the signal layers, whose detours the placement
+# estimate does not see: in run r14 a leaf net with one register 65 um from
+# its driver was estimated under 50 ps at SS and read 108.8 ps at TT after
+# routing. A leaf net with a register farther than LEAF_REACH_UM from its
+# driver counts as slow. In the first round, a tree net of at most three
+# loads spread over more than REPEAT_SPAN_UM is wire-bound, and a twin there
+# only moves the wire to the net above (run r15: two-load nets over 196 um at
+# 137.6 ps); its farthest load takes a repeater halfway instead, whose delay
+# the latency balance then meets.
+set leaf_reach [expr {[setting LEAF_REACH_UM 40] * [$block getDbUnitsPerMicron]}]
+set repeat_span [expr {[setting REPEAT_SPAN_UM 100] * [$block getDbUnitsPerMicron]}]
+set repeaters 0
+set recentred 0
+set recentre_slack [expr {[setting RECENTRE_SLACK_UM 30] * [$block getDbUnitsPerMicron]}]
+proc leaf_reach_over {net} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    lassign [$driver getLocation] dx dy
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) > $::leaf_reach} {
+            return 1
+        }
+    }
+    return 0
+}
 proc slew_passes {passes label} {
-    global block clock_slew next_gate twins gates_upsized
+    global block clock_slew next_gate twins gates_upsized repeaters repeat_span
     for {set pass 1} {$pass <= $passes} {incr pass} {
         estimate_parasitics -placement
         set slow_nets {}
         set worst 0.0
+        set far 0
         foreach net [$block getNets] {
             if {[$net getSigType] ne "CLOCK"} {
                 continue
@@ -372,7 +413,14 @@ proc slew_passes {passes label} {
             set worst [expr {max($worst, $slew)}]
             if {$slew > $clock_slew} {
                 lappend slow_nets $net
+            } elseif {[leaf_reach_over $net]} {
+                lappend slow_nets $net
+                incr far
             }
+        }
+        puts "cts: $label pass $pass, $far leaf nets reach too far"
+        if {[llength $slow_nets] == 0} {
+            break
         }
         puts [format "cts: %s pass %d, %d clock nets over %s ps at SS, worst %.1f ps" $label $pass [llength $slow_nets] $clock_slew $worst]
         if {[llength $slow_nets] == 0} {
@@ -419,6 +467,55 @@ proc slew_passes {passes label} {
                 continue
             }
             lassign [sink_box $loads] x0 y0 x1 y1
+            # A driver left far from its loads, whose own loads moved to
+            # their halves in earlier passes, moves halfway toward them from
+            # the driver above it (run r15: a driver 150 um from both of its
+            # loads at 137.6 ps).
+            lassign [$driver getLocation] dx dy
+            set cx [expr {($x0 + $x1) / 2}]
+            set cy [expr {($y0 + $y1) / 2}]
+            if {abs($cx - $dx) + abs($cy - $dy) > ($x1 - $x0 + $y1 - $y0) / 2 + $::recentre_slack} {
+                set parent [net_driver [[$driver findITerm A] getNet]]
+                if {$parent ne "NULL"} {
+                    lassign [[$parent getInst] getLocation] px py
+                    $driver setLocation [expr {($px + $cx) / 2}] [expr {($py + $cy) / 2}]
+                    $driver setPlacementStatus PLACED
+                    incr ::recentred
+                    continue
+                }
+            }
+            set tree_loads 1
+            foreach iterm $loads {
+                if {![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                    set tree_loads 0
+                }
+            }
+            if {$label eq "tree" && $tree_loads && [llength $loads] <= 3
+                    && ($x1 - $x0) + ($y1 - $y0) > $repeat_span} {
+                lassign [$driver getLocation] dx dy
+                set farthest ""
+                set reach -1
+                foreach iterm $loads {
+                    lassign [[$iterm getInst] getLocation] x y
+                    set gap [expr {abs($x - $dx) + abs($y - $dy)}]
+                    if {$gap > $reach} {
+                        set reach $gap
+                        set farthest $iterm
+                    }
+                }
+                lassign [[$farthest getInst] getLocation] x y
+                set repeater [odb::dbInst_create $block [$driver getMaster] clkbuf_repeat_$repeaters]
+                set output [odb::dbNet_create $block clknet_repeat_$repeaters]
+                $output setSigType CLOCK
+                [$repeater findITerm A] connect $net
+                [$repeater findITerm Y] connect $output
+                $farthest disconnect
+                $farthest connect $output
+                $repeater setLocation [expr {($dx + $x) / 2}] [expr {($dy + $y) / 2}]
+                $repeater setPlacementStatus PLACED
+                incr repeaters
+                continue
+            }
             set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
             set keyed {}
             foreach iterm $loads {
@@ -679,8 +776,8 @@ foreach net [$block getNets] {
         }
     }
 }
-puts [format "cts: %d twin buffers, %d gates upsized, %d clock nets left over %s ps at SS, worst %.1f ps" \
-    $twins $gates_upsized $over $clock_slew $worst]
+puts [format "cts: %d twin buffers, %d repeaters, %d drivers moved to their loads, %d gates upsized, %d clock nets left over %s ps at SS, worst %.1f ps" \
+    $twins $repeaters $recentred $gates_upsized $over $clock_slew $worst]
 
 # Port budgets follow the tree
 read_constraints

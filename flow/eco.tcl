@@ -33,6 +33,10 @@ set_case_analysis 0 [get_ports scan_en]
 # The ECO's own routing moved hold by 6 ps in r04, where a margin of 25 ps
 # left 18.9 ps at sign-off.
 set hold_margin [setting HOLD_MARGIN_PS 10]
+# Setup is repaired to a margin as well: in run r14 the ECO's own estimate
+# read +0.8 ps after its repair and sign-off's extraction of the same block
+# -3.4 ps at SS.
+set setup_margin [setting SETUP_MARGIN_PS 10]
 
 proc slack_line {stage} {
     set line "eco: $stage"
@@ -65,7 +69,7 @@ puts $line
 exec echo $line >> $report
 
 set clean [expr {$electrical == 0}]
-foreach {corner side floor} [list slow max 0.0 slow min $hold_margin fast min $hold_margin] {
+foreach {corner side floor} [list slow max $setup_margin slow min $hold_margin fast min $hold_margin] {
     if {1e12 * [sta::worst_slack_scene $corner $side] < $floor} {
         set clean 0
     }
@@ -158,7 +162,7 @@ proc repair_electrical {} {
 }
 repair_electrical
 
-repair_timing -setup -repair_tns [setting REPAIR_TNS_PERCENT 50]
+repair_timing -setup -setup_margin $setup_margin -repair_tns [setting REPAIR_TNS_PERCENT 50]
 repair_electrical
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
