@@ -220,14 +220,15 @@ decode-equiv-bad: rtl/tms_row_decode.sv tests/cases/ring_decode_reference.sv tes
 # same bench and runs, built with --assert. The bad case edits one assertion
 # into a false claim, and its run must stop on it.
 ASSERT_DIR := build/sim-assert
+ASSERT_MODELS := $(wildcard tb/models/*.v)
 ASSERT_BUILD = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps --x-assign unique --x-initial unique \
 	  --top-module tms_tb -I$(2) --Mdir $(1)/obj -o Vtms_tb -j 4 \
-	  $(SIM_MODELS) $(patsubst rtl/%,$(2)/%,$(SIM_RTL)) $(SIM_BENCH) > $(1)/build.log 2>&1 \
+	  $(ASSERT_MODELS) $(patsubst rtl/%,$(2)/%,$(SIM_RTL)) $(SIM_BENCH) > $(1)/build.log 2>&1 \
 	  || { tail -20 $(1)/build.log; exit 1; }
 
 .PHONY: sim-assert sim-assert-bad
-sim-assert: $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) design.json
+sim-assert: $(ASSERT_MODELS) $(SIM_RTL) $(SIM_BENCH) design.json
 	@rm -rf $(ASSERT_DIR) && mkdir -p $(ASSERT_DIR)
 	@$(call ASSERT_BUILD,$(ASSERT_DIR),rtl)
 	@$(SIM_JSON) 'd["bench"]["plusargs"]' | { \
@@ -246,7 +247,7 @@ sim-assert: $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) design.json
 	  test $$runs -gt 0 || { echo "sim-assert: no runs"; exit 1; }; \
 	  exit $$failed; }
 
-sim-assert-bad: $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) design.json tests/cases/assert_false.sed
+sim-assert-bad: $(ASSERT_MODELS) $(SIM_RTL) $(SIM_BENCH) design.json tests/cases/assert_false.sed
 	@rm -rf $(ASSERT_DIR)-bad && mkdir -p $(ASSERT_DIR)-bad/rtl
 	@cp rtl/*.sv $(ASSERT_DIR)-bad/rtl/
 	@sed -i -f tests/cases/assert_false.sed $(ASSERT_DIR)-bad/rtl/tms_ref_ring.sv
