@@ -364,12 +364,14 @@ Global route −59.7 ps at SS, TNS −5,504 ps (r14):       Masks decoded in the
 22 levels from the output line through the row          restart from the ring's own registers, in
 masks of the compensation stream, and the pop side      a shorter form proved equal (50bb770,
                                                         2153734): +6.0 ps after the tree at 5 in
-                                                        the long form; result in the r15 record
+                                                        the long form; in r15 the decode is off
+                                                        the sign-off's five worst paths, closed
 Sign-off setup −3.4 ps at SS on 4 endpoints of the      Current ring's pixel registered by macro
 current ring's pop side (r14)                           at the pin channel, its select and
                                                         selects held there (50bb770): −176 ps
                                                         placed before the select logic followed,
-                                                        +4.7 ps placed after; r15 record
+                                                        +4.7 ps placed after; sign-off setup
+                                                        +18.2 ps at SS in r15, closed
 Clock slew 108.8 ps at TT at 9 clock pins (r14)         Cause read: the slew passes of the tree
                                                         ran away (53 nets over after the builder,
                                                         303 after six passes), twins climbing to
@@ -378,8 +380,16 @@ Clock slew 108.8 ps at TT at 9 clock pins (r14)         Cause read: the slew pas
                                                         the builder, no twin for a net whose
                                                         driver takes a slow input, and passes
                                                         again after the balance: 4 nets over
-                                                        50 ps at SS after the tree (r15); r15
-                                                        record
+                                                        50 ps at SS after the tree in a trial at
+                                                        5. In r15: 10 register clock pins at
+                                                        71.4 ps at TT (one leaf net under the
+                                                        wall) and 32 tree-pin edges at up to
+                                                        148.1 ps; open in ``signoff/pending``
+Register skew 94.1 ps at SS, 80.7 ps at FF (r15)        Open: registers behind a tree net whose
+                                                        driver stayed 150 µm from its loads; the
+                                                        balance adds delay only
+Three pins over the 320 ps slew limit, 328.5 ps (r15)   Open: one word register's output net at
+                                                        its RAM mouth; r14 met the limit
 RTL assertions were run by no bench: sign-off's bench   ``make sim-assert`` builds the bench with
 builds without ``--assert``                             ``--assert`` and runs every run, with a
                                                         failing case (50bb770), in CI and

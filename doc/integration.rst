@@ -98,8 +98,9 @@ Without stalls, output pixel (x, y) leaves 3·L + D cycles after input pixel
 same in release 1.1 and release 2.0, and at every ``SEARCH_X`` from 4 to 8, so
 the chroma delay line set for release 1.1 serves release 2.0 unchanged. The
 testbench's workload run at one pixel per cycle measured 472 cycles at
-L = 144 in the sign-off of run r04 and again in that of run r14, where the
-goal ``latency_d_cycles`` holds D at exactly 40. The chroma delay line beside
+L = 144 in the sign-off of run r04 and again in those of runs r14 and r15,
+where the goal ``latency_d_cycles`` holds D at exactly 40. Release 2.0 keeps
+the search range of release 1.1 (``SEARCH_X`` = 4, run r15). The chroma delay line beside
 the block must be set to 3·L + 40 cycles. A gap inside a line, a late reference line or output
 back-pressure adds to the latency cycle for cycle. The source must leave at
 least 16 idle cycles between the last pixel of a line and the first of the

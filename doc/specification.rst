@@ -404,11 +404,21 @@ Release 1.1, synthesized (r12)  11,271     5,468      16,739      49,439
 Release 1.1, clock tree (r12)   12,236     6,070      18,306      52,701
 Release 2.0, synthesized (r13)  4,345      3,058      7,403       44,650
 Release 2.0, clock tree (r13)   5,698      4,501      10,199      50,184
+Release 1.1, placed (r12)       11,670     5,693      17,363      50,556
+Release 1.1, final (r12)        12,262     6,074      18,336      52,790
+Release 2.0, synthesized (r15)  4,649      2,939      7,588       40,282
+Release 2.0, placed (r15)       6,643      3,561      10,204      43,636
+Release 2.0, clock tree (r15)   6,958      3,745      10,703      45,986
+Release 2.0, final (r15)        7,236      3,749      10,985      46,336
 ==============================  =========  =========  ==========  =========
 
-The rings are 56% smaller in the synthesized netlist and 44% smaller after the
-clock tree. They stay above the plan because each stream keeps the words of
-all eight or four macros beside their channels and each landing is gated.
+The r13 rows are at ``SEARCH_X`` = 5 and the r15 rows at 4, the built
+setting; the rings do not depend on it. In run r15 the rings are 54.7%
+smaller in the synthesized netlist, 41.2% in the placed one, 41.5% after the
+clock tree and 40.1% in the final netlist. They stay above the plan because
+each stream keeps the words of all eight or four macros beside their
+channels, each landing is gated, and the words' outputs take long-wire
+buffers from the RAM mouths to the readers.
 
 5. Clocks, reset and test
 =========================
@@ -581,9 +591,21 @@ and register clock pins) at the typical corner in both modes against 60 ps and
 reports the other corners. ``tests/clock_tree_report.tcl`` gives skew and
 insertion delay by gate at SS and FF.
 
-The tree stage repeats its slew passes over the whole tree until no net is
-over 50 ps at SS, and then balances the register and RAM clock pins at SS on
-the same estimate: a pin of the tree whose sinks all arrive at least one
+The tree builder is asked for four static levels: with the stream words on
+gated clocks fewer registers hang on the free tree, and at three levels its
+last nets reached 35 loads over 230 µm (run r14). The tree stage then repeats
+its slew passes over the whole tree, up to six times, until no net is over
+50 ps at SS. A slow net with a buffer driver gets a twin that takes half its
+loads, unless the driver's own input is slow, in which case the net above is
+treated first (twins had climbed the tree pass by pass to the root in run
+r14, 303 nets over after six passes). A leaf net with a register farther than
+40 µm from its driver counts as slow, because leaf nets route on the signal
+layers, where the estimate does not see their detours (108.8 ps at TT after
+routing on a 65 µm leaf in run r14). A wire-bound net of up to three tree
+loads over more than 100 µm takes a repeater halfway to its farthest load,
+and a driver left far from its loads moves halfway toward them. The stage
+then balances the register and RAM clock pins at SS on
+the same estimate, and repeats up to three slew passes after the balance: a pin of the tree whose sinks all arrive at least one
 buffer's delay before the 98th percentile of the register arrivals gets delay
 buffers in front of it, as high in the tree as the needs allow. The balance
 is judged on the placement estimate because it ranked the leaves of a routed

@@ -75,8 +75,10 @@ of commit 50bb770 (pixel registers by macro in the current ring, row masks
 decoded after the restart in the reference ring, ``SEARCH_X`` = 5) the same
 run gave 100% and 99.5%, 28 of 30 and 15 of 20, with the same seven
 survivors. With the row decode in a module of its own and ``SEARCH_X`` = 4
-(run r15, eleven runs) it gave 100% and 99.5%, 27 of 30 and 15 of 20: the
-seven survivors below and one more in the row decode, also in the table.
+it gave 100% and 99.5%, 27 of 30 and 15 of 20, at commit 2153734 before the
+``edge_motion`` run (eleven runs) and again in the sign-off of run r15
+(commit 06f3812, twelve runs): the seven survivors below and one more in
+the row decode, also in the table.
 That one was made by hand in a copy of the RTL (bit 1 of the row index of
 compensation rows 2 and 3 forced to 1) and every run passed on it, as the
 table's reason predicts; a wider mutant made the same way (the clamped

@@ -37,6 +37,12 @@ r13   c63976d, 5     tree       +0.8      0         +15.0      −         −  
 r14   c63976d, 5     route      −120.0    −3,291.0  +31.8      0         −      −           r14_release_2_0 (first run)
 r14   438cb94, 5     route      −59.7     −5,503.9  +24.9      0         −      −           r14_release_2_0
 r14   438cb94, 5     ECO        −60.4     −2,440.9  +19.2      0         0      −           r14_release_2_0 (routed)
+r15   50bb770, 5     placement  +4.7      0         +20.2      −         −      −           r15_release_2_0 (trial)
+r15   06f3812, 4     placement  +2.6      0         +20.9      −         −      −           r15_release_2_0
+r15   06f3812, 4     tree       +0.5      0         +15.0      −         −      −           r15_release_2_0
+r15   06f3812, 4     route      −45.2     −452.0    −5.7 (FF)  0         −      −           r15_release_2_0
+r15   06f3812, 4     ECO        −29.0     −116.2    −5.4 (FF)  0         0      −           r15_release_2_0 (routed)
+r15   06f3812, 4     signoff    +18.2     0         +7.6       0         0      7,461.9     r15_release_2_0
 ====  =============  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 The hold figures of the r13 rows are those of the FF corner after the clock
@@ -45,3 +51,8 @@ record; arrangement B was placed and not kept, so it has no commit.
 The r14 rows give the global route of each clean run and the extracted
 layout of 438cb94 before the ECO's repair; that run was stopped in the ECO's
 detailed route.
+The r15 rows give the flow's own figures for each stage of the clean run
+of 06f3812 (``SEARCH_X`` = 4) and the sign-off figures of its final block,
+whose verdict was SIGNOFF FAIL on clock-pin slew and three pins over the
+slew limit; the trial row is the placement at ``SEARCH_X`` = 5 before the
+setting was chosen again.

@@ -27,11 +27,13 @@ release 1.1, and r12 gave the same netlist and databases as run r11 (record
 it. The tables below give release 1.1's figures unless they name release
 2.0.
 
-Release 2.0 (section below) cuts the line rings by 56% and widens the search
-to `SEARCH_X` = 5 at the same latency. Its RTL passes the testbench,
-coverage and mutants; its first whole sign-off run misses setup by 3.4 ps
-and the clock-slew limit at 9 pins, as `runs/r14_release_2_0.rst` records
-with what remains open.
+Release 2.0 (section below) cuts the line rings by 40% to 55% by netlist
+and, by the sizing rule, keeps `SEARCH_X` = 4 at the same latency. Its third
+whole sign-off run, r15 (commit 06f3812), meets setup and hold and misses
+the clock-slew limit at 10 clock pins (71.4 ps at TT) and the pin-slew limit
+at 3 pins (328.5 ps at SS); `signoff/pending` lists these and two project
+targets with their causes, and `runs/r15_release_2_0.rst` records the run.
+Release 1.1 therefore stays the signed-off release.
 
 ## Targets and results
 
@@ -75,11 +77,13 @@ Known gaps: the routed skew was measured on two netlists of the same RTL
 `runs/r12_clean_run.rst`), so its spread over other netlists and placements
 is not known. The points that `doc/integration.rst` lists as not checked
 (section 10) and the surviving mutants that `doc/verification.rst` lists
-(section 3) stay open. Release 2.0 is not signed off; its open items are
-listed in its section below and in `doc/design_review.rst` (section 4.1).
-`make signoff` at the head of the tree builds release 2.0, whose sign-off
-fails `slack` and `clocks` (run r14); `signoff/pending` lists no row for
-them, because release 2.0 is not being released.
+(section 3) stay open. Release 2.0 is not signed off; `signoff/pending`
+holds its four open rows (clock-pin slew, pin slew, clock-tree slew and
+register skew of run r15), and `doc/design_review.rst` (section 4.1) and
+the section below give their causes. `make signoff` at the head of the tree
+builds release 2.0, whose sign-off verdict with those rows listed is OPEN,
+not PASS. Sign-off's bench builds without Verilator's `--assert`, so the
+RTL's assertions run only in the project's `make sim-assert`.
 
 ## Repository
 
@@ -113,8 +117,10 @@ platform and the reduced kit and fails on any but the removed SLVT cells;
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command of CI: model tests, `signoff` function checks (lock, design, bench, coverage, mutants), placement, `signoff --early` on the placed block and the floorplan check with its failing case |
+| `make ci` | The test command of CI (`.ci/run` calls it): model tests, `signoff` function checks (lock, design, bench, coverage, mutants), the RTL assertions and the row-decode proof with their failing cases, placement, `signoff --early` on the placed block, the floorplan check with its failing case and the unit count with its failing case |
 | `make sim` | Every bench run in Verilator |
+| `make sim-assert` | Every bench run with the RTL's assertions built in (`--assert`), and `make sim-assert-bad` its failing case |
+| `make decode-equiv` | SAT proof that the reference ring's row decode equals its earlier signed form, and `make decode-equiv-bad` its failing case |
 | `make place` | Kit, synthesis, floorplan and placement under `build/flow` |
 | `make finish` | Scan chains, clock tree, routing, ECO and GDS |
 | `make views` | The hand-off views under `build/views`, each read back by the tool that uses it |
@@ -130,47 +136,66 @@ platform and the reduced kit and fails on any but the removed SLVT cells;
 
 Release 2.0 cuts the two line rings and then sets `SEARCH_X` again by the
 sizing rule of the specification (section 1). The RAM wrappers hold no
-registers, each read stream keeps two words of every RAM beside its pin
-channel on a clock gate for each word, and each row takes its RAM through a
-one-hot mask (specification, sections 4.2 and 4.6). D stays 40, pinned by the
-goal `latency_d_cycles`, so the chroma delay beside the block is unchanged.
-Ports, clocks, modes, port budgets, outline, pin sides and RAMs are those of
-release 1.1. Run r13 (record `runs/r13_rings_and_range.rst`) took settings 4
-and 5 through placement, clock tree and hold repair, and 5 came nearest
-48,000 cells, so release 2.0 is built at 5 (33 candidates, ±5 pixels).
+registers; each read stream keeps two words of every RAM beside its pin
+channel on a clock gate for each word; in the current ring each RAM's pixel
+is selected and registered there, and in the reference ring the row masks
+are decoded in the cycle after the restart (specification, sections 4.2 and
+4.6). D stays 40, pinned by the goal `latency_d_cycles`, so the chroma delay
+beside the block is unchanged. Ports, clocks, modes, port budgets, outline,
+pin sides and RAMs are those of release 1.1. On the final flow, settings 4
+and 5 came to 46,633 and 50,659 cells after placement, clock tree and hold
+repair (run r15), so release 2.0 is built at 4 (27 candidates, ±4 pixels),
+the setting of release 1.1; on the flow of run r13 the same rule had given 5.
 
-The following table compares the two releases. Release 1.1's figures are
-those of run r12; release 2.0's are those of run r13 for the netlist and of
-run r14 for the layout, as each row names.
+![Placed tms, release 2.0, run r15](runs/r15_layout.png)
 
-| Figure | Release 1.1 (r12) | Release 2.0 |
+The picture is the final database of run r15, drawn by
+`flow/layout_picture.py` in the finish stage. The following table compares
+the two releases. Release 1.1's figures are those of run r12 and release
+2.0's those of run r15 (clean clone of commit 06f3812, empty `build`),
+sign-off's unless the row names another source.
+
+| Figure | Release 1.1 (r12) | Release 2.0 (r15) |
 |---|---|---|
-| Search range, candidates | ±4, 27 | ±5, 33 |
-| D (latency 3·L + D) | 40 | 40 (bench, every run) |
-| Cells synthesized | 49,439 | 44,650 (r13, r14) |
-| Flat ring cells, synthesized | 16,739 | 7,403 (r13), −56% |
-| Cells after clock tree and hold repair | 52,701 | 50,184 (r13), 53,949 (r14) |
-| Hold buffers at the clock tree | 842 | 508 (r13), 513 (r14) |
-| Setup at SS, placement / global route | +9.7 / −20.5 ps | +2.2 / −59.7 ps (r14) |
-| Utilization of the L-shaped core, placed | 48.0% | 48.2% (r14) |
-| Setup at SS, routed and extracted, before the ECO | +10.9 ps | −60.4 ps (r14) |
-| Wire length, detailed route | 481 mm | 820 mm (r14) |
+| Sign-off verdict | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 25 passed, `clocks` and `electrical` failed |
+| Search range, candidates | ±4, 27 | ±4, 27 |
+| D (latency 3·L + D) | 40 | 40 (bench, every run; goal met) |
+| Cells synthesized | 49,439 | 40,282 |
+| Cells placed (final) | 52,790 | 46,336 |
+| Flat ring cells, synthesized / final (`flow/flat_units.py`) | 16,739 / 18,336 | 7,588 / 10,985 (−54.7% / −40.1%) |
+| Setup at SS | +10.3 ps | +18.2 ps |
+| Hold at FF | +9.9 ps | +7.6 ps |
+| Register skew at SS / FF (`tests/clock_tree_report.tcl`) | 41.2 / 26.0 ps | 94.1 / 80.7 ps |
+| Clock-pin slew at TT | 37.1 ps | 71.4 ps (10 pins over 60) |
+| Pins over the 320 ps slew limit | 0 | 3 (328.5 ps worst) |
+| Power at TT, workload | 72.2 mW | 70.9 mW |
+| Utilization of the L-shaped core, placed (`make check-floorplan`) | 48.0% | 47.3% |
+| Wire length | 481 mm | 546 mm |
+| Static IR drop | 1.87% | 1.88% |
+| DRC, LVS | 0, pass | 0, pass |
 
-Release 2.0 is not signed off. Its clean run r14 (commit 438cb94, record
-`runs/r14_release_2_0.rst`, picture `runs/r14_layout.png`) routed with no
-violation and its ECO ended with no routing violation. Sign-off gave
-SIGNOFF FAIL with 25 checks passed, `drc`, `lvs`, `goals` and `electrical`
-among them, and two failed: `slack` (setup −3.4 ps at SS on 4 of 19,282
-endpoints, the current ring's pop side) and `clocks` (9 clock pins at
-108.8 ps of slew at TT against 60 ps). The release run and most project
-checks of r14 were not reached. The causes
-found are: the row masks are decoded from the sequencer's restart line in
-one cycle (−59.7 ps at global route); the pop side of each stream crosses
-from the RAM pin channels to the readers with sixty bits a RAM (4,924
-long-wire buffers at the clock tree, 8,584 repair buffers in the final
-54,558 cells, 820 mm of wire); and with that placement setting 5 has 53,949
-cells after the clock tree, so the sizing choice has to be taken again on
-the final flow.
+Release 2.0 is not signed off. Its three whole runs were the clean run of
+c63976d (stopped at global route at −120.0 ps), r14 (setup −3.4 ps at SS
+and 9 clock pins at 108.8 ps) and r15. r15 met setup with +18.2 ps after the
+ECO's repair to a 10 ps margin, and misses four targets, each listed in
+`signoff/pending` with its cause:
+
+- `clocks`: 10 clock pins at up to 71.4 ps at TT, on one leaf net of 17
+  registers under the RAM wall, which the placement estimate put at 47.4 ps
+  at SS;
+- `electrical`: 3 pins over 320 ps at SS (328.5 ps at worst), on the output
+  net of one reference-ring word register at its RAM mouth;
+- the project's clock-tree slew check: 32 pin edges over 60 ps at TT, worst
+  148.1 ps, on a tree net whose driver stayed 150 µm from its loads;
+- register skew 94.1 ps at SS and 80.7 ps at FF against 60 and 45 ps, from
+  the registers behind that net.
+
+The project's other checks of r15 passed, among them scan shift, four-state
+reset, SLVT, floorplan, kit, views readback, notch trial, `sim-assert` and
+`decode-equiv`. The release run was not started. Records:
+`runs/r13_rings_and_range.rst`, `runs/r14_release_2_0.rst` and
+`runs/r15_release_2_0.rst` (five worst setup and hold paths among them).
+The hand-off views and the integration notes stay those of release 1.1.
 
 ## Release 1.1
 
