@@ -261,6 +261,24 @@ c63976d (stopped at global route, −120.0 ps), run r14 (setup −3.4 ps and 9
 clock pins) and this run (setup met with +18.2 ps; the four rows above).
 Release 1.1 stays the signed-off release.
 
+With these rows in ``signoff/pending``, ``signoff run signoff/tms.toml --only
+lock,clocks,electrical`` on the same build reported both checks OPEN with
+their rows.
+
+Next
+====
+
+- Clock tree: the long-wire buffers that ``repair_clock_nets`` puts on the
+  upper tree come before the slew passes, which then treat their nets as any
+  other; a driver left at the builder's branch point 150 µm from its loads
+  needs the passes to move it after that repair, and the balance to meet the
+  late tail as well as the early sinks (it adds delay only, toward the 98th
+  percentile).
+- Leaf nets under the RAM wall: a shorter reach or a stronger leaf driver
+  there, since those nets route on the signal layers among the words' nets.
+- The word registers' output nets at the RAM mouths: a buffer beside each
+  word register's QN, so that no repair buffer 35 µm away carries the load.
+
 Not checked
 ===========
 
