@@ -351,6 +351,49 @@ proc clock_net_slew {net} {
     }
     return $slew
 }
+# Timing of the tree as it stands. The passes edit the netlist through the
+# database, and slews read after those edits without a fresh read of the
+# constraints stayed below what the same netlist gave once they were read
+# again (trial of r15's placement: 11 nets over 50 ps, worst 90.4 ps, before
+# the read; 4 nets, worst 159.5 ps, after it, and 153 ps at SS once routed).
+# Each pass and balance step therefore reads them again first.
+proc fresh_timing {} {
+    read_constraints
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+
+# Clock nets over the bar after a step, for the log
+proc clock_audit {label} {
+    global block clock_slew
+    fresh_timing
+    set worst 0.0
+    set worst_net ""
+    set over 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set slew [clock_net_slew $net]
+        if {$slew > $clock_slew} {
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_net $net
+        }
+    }
+    set where ""
+    if {$worst_net ne ""} {
+        set driver [net_driver $worst_net]
+        if {$driver ne "NULL"} {
+            lassign [[$driver getInst] getLocation] x y
+            set where [format "driver %s at (%.1f, %.1f)" [[$driver getInst] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        }
+        set worst_net [$worst_net getName]
+    }
+    puts [format "cts: audit %s: %d clock nets over %s ps at SS, worst %.1f ps on %s %s" $label $over $clock_slew $worst $worst_net $where]
+}
 # A gate drives the root of its own tree, and takes the next size instead.
 set next_gate {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
                ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
@@ -401,7 +444,7 @@ proc leaf_reach_over {net} {
 proc slew_passes {passes label} {
     global block clock_slew next_gate twins gates_upsized repeaters repeat_span
     for {set pass 1} {$pass <= $passes} {incr pass} {
-        estimate_parasitics -placement
+        fresh_timing
         set slow_nets {}
         set worst 0.0
         set far 0
@@ -551,7 +594,9 @@ proc slew_passes {passes label} {
         detailed_placement -max_displacement {100 100}
     }
 }
+clock_audit "before the passes"
 slew_passes $slew_passes tree
+clock_audit "after the tree passes"
 
 # ------------------------------------------------------------------------------
 # Latency balance at the slow corner
@@ -567,11 +612,16 @@ slew_passes $slew_passes tree
 # can; a register or RAM clock pin on a net of the upper tree gets its own. The
 # placement estimate of r10's tree ranked the leaves as routing did (correlation
 # 0.98 over 552 leaf nets, residual 5 ps standard deviation).
+# The target is the latest register (CLOCK_BALANCE_PERCENTILE 100). At the
+# 98th percentile, r15's sequencer stayed 20 to 50 ps behind the registers it
+# feeds at the RAM mouths, which cost setup on the worst paths; on the same
+# placement the latest-register target took global route from -55.6 to
+# -39.3 ps at SS.
 # The first pass assumes CLOCK_DELAY_UNIT_PS for a buffer; later ones measure it.
 set delay_cell [setting CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L]
 set delay_unit [setting CLOCK_DELAY_UNIT_PS 25]
 set balance_passes [setting CLOCK_BALANCE_PASSES 3]
-set balance_percentile [setting CLOCK_BALANCE_PERCENTILE 98]
+set balance_percentile [setting CLOCK_BALANCE_PERCENTILE 100]
 
 proc sink_pin_arrival {name} {
     set pin [sta::find_pin $name]
@@ -720,7 +770,7 @@ proc register_arrivals {net} {
 
 set clock_root_net [[$block findBTerm clk] getNet]
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
-    estimate_parasitics -placement
+    fresh_timing
     sta::worst_slack_cmd max
     set times [register_arrivals $clock_root_net]
     set count [llength $times]
@@ -738,7 +788,7 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     }
     detailed_placement -max_displacement {100 100}
     # The delay of one buffer as inserted, for the next pass
-    estimate_parasitics -placement
+    fresh_timing
     sta::worst_slack_cmd max
     set delays {}
     foreach name $delay_buffers_added {
@@ -762,9 +812,10 @@ puts [format "cts: %d delay buffers; register clock pins from %.1f to %.1f ps at
 # r15 sixteen nets were over 50 ps after the balance (worst 112 ps, two-load
 # gate outputs). A second round of slew passes follows the balance; a twin
 # keeps its level's depth, so the balance holds.
+clock_audit "after the balance"
 slew_passes [setting CLOCK_SLEW_PASSES_AFTER 3] balanced
 
-estimate_parasitics -placement
+fresh_timing
 set worst 0.0
 set over 0
 foreach net [$block getNets] {
@@ -780,8 +831,10 @@ puts [format "cts: %d twin buffers, %d repeaters, %d drivers moved to their load
     $twins $repeaters $recentred $gates_upsized $over $clock_slew $worst]
 
 # Port budgets follow the tree
+clock_audit "before the constraints"
 read_constraints
 estimate_parasitics -placement
+clock_audit "after the constraints"
 
 set report $flow_dir/4_cts.rpt
 report_clock_skew -setup -scenes slow > $report
@@ -790,23 +843,75 @@ report_clock_latency >> $report
 report_tns -digits 1 >> $report
 report_wns -digits 1 >> $report
 
+# Far loads of register outputs
+# A scan register drives its output with the weakest stage of the kit. The
+# reference ring's word registers stand at the RAM mouths, and their selects
+# 60 to 70 um away: on r15's routed block 221 pins were over the 320 ps limit
+# at SS, nearly all on such nets, whose placement estimate had been under
+# the repair's aim. Each register output with a load farther than
+# FAR_LOAD_UM gets a buffer beside it for the loads beyond NEAR_LOAD_UM; the
+# scan neighbour stays on the register.
+set far_load  [expr {[setting FAR_LOAD_UM 40] * $dbu}]
+set near_load [expr {[setting NEAR_LOAD_UM 20] * $dbu}]
+set far_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach output {QN Q} {
+        set iterm [$inst findITerm $output]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        lassign [$inst getLocation] dx dy
+        set reach 0
+        set beyond {}
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            lassign [[$load getInst] getLocation] x y
+            set gap [expr {abs($x - $dx) + abs($y - $dy)}]
+            set reach [expr {max($reach, $gap)}]
+            if {$gap > $near_load} {
+                lappend beyond [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            }
+        }
+        if {$reach <= $far_load || [llength $beyond] == 0 || [llength [$net getBTerms]]} {
+            continue
+        }
+        insert_buffer -buffer_cell [setting FAR_LOAD_BUFFER BUFx4_ASAP7_75t_R] -net [sta::find_net [$net getName]] \
+            -load_pins $beyond -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+            -buffer_name far_buffer_$far_buffers -net_name far_net_$far_buffers
+        incr far_buffers
+    }
+}
+puts "cts: $far_buffers register outputs buffered for loads beyond [setting FAR_LOAD_UM 40] um"
+detailed_placement -max_displacement {100 100}
+estimate_parasitics -placement
+
 # Setup at SS, then hold at SS and FF
 # The HB delay cells are freed for hold alone; they buffer long nets too weakly.
 repair_timing -setup -repair_tns [setting REPAIR_TNS_PERCENT 50] -verbose
 
+clock_audit "after setup repair"
 # Gates that the timing repair cloned or resized load their input nets anew
 repair_design -slew_margin $::slew_margin
+clock_audit "after repair_design"
 set before [llength [$block getInsts]]
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 set_dont_use $dont_use_cells
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+clock_audit "after hold repair"
 
 # Repair buffers on the RAM nets may sit in a pin channel, up to 170 um from
 # the nearest row; two found no site within the default reach (DPL-0036, run
 # r13 at SEARCH_X = 4), so they may travel as far as in the ECO.
 detailed_placement -max_displacement {300 300}
 check_placement -verbose
+clock_audit "after legalisation"
 estimate_parasitics -placement
 
 # Results

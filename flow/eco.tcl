@@ -68,7 +68,42 @@ set line "eco: $electrical pin limits broken, listed in $limits"
 puts $line
 exec echo $line >> $report
 
-set clean [expr {$electrical == 0}]
+set eco_clock_slew [setting ECO_CLOCK_SLEW_PS 52]
+set slow_scene [list [sta::find_scene slow]]
+proc pin_slew {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew 0.0
+    if {$pin eq ""} {
+        return $slew
+    }
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set slew [expr {max($slew, [$vertex slew_scenes_string $edge $::slow_scene max 0 3])}]
+        }
+    }
+    return $slew
+}
+proc clock_nets_over {} {
+    set over 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [pin_slew $iterm] > $::eco_clock_slew} {
+                incr over
+                break
+            }
+        }
+    }
+    return $over
+}
+set clock_over [clock_nets_over]
+set line "eco: $clock_over clock nets over $eco_clock_slew ps at SS"
+puts $line
+exec echo $line >> $report
+
+set clean [expr {$electrical == 0 && $clock_over == 0}]
 foreach {corner side floor} [list slow max $setup_margin slow min $hold_margin fast min $hold_margin] {
     if {1e12 * [sta::worst_slack_scene $corner $side] < $floor} {
         set clean 0
@@ -151,6 +186,103 @@ proc buffer_ports_again {block} {
 }
 buffer_ports_again $block
 puts "eco: $port_index port buffers added before repair"
+
+# Clock nets on routed parasitics
+# A leaf net routes on the signal layers, and one under the crowded RAM mouths
+# took 85 um of wire for 17 registers within 39 um of its driver (run r15:
+# 75 ps at SS and 71.4 ps at TT at sign-off, against 47.5 ps estimated on
+# placement). A clock net whose extracted slew at SS exceeds
+# ECO_CLOCK_SLEW_PS is split between its driver and a twin on the same input,
+# each standing amid its half of the loads, or, with fewer than four loads,
+# takes a larger driver. The twins keep the level's depth, so the registers'
+# arrivals move by a few picoseconds; timing repair follows.
+set next_buffer {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                 BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set next_gate {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
+               ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set clock_twins 0
+set clock_upsized 0
+set clock_left {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    set loads {}
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend loads $iterm
+            set slew [expr {max($slew, [pin_slew $iterm])}]
+        }
+    }
+    if {$slew <= $eco_clock_slew || $driver eq "NULL"} {
+        continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master] && [llength $loads] >= 4} {
+        lassign [$driver getLocation] dx dy
+        set xs {}
+        set ys {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set keyed {}
+        foreach iterm $loads {
+            lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+        }
+        set keyed [lsort -integer -index 0 $keyed]
+        set half [expr {[llength $keyed] / 2}]
+        set twin [odb::dbInst_create $block [$driver getMaster] eco_clock_twin_$clock_twins]
+        set output [odb::dbNet_create $block eco_clock_net_$clock_twins]
+        $output setSigType CLOCK
+        [$twin findITerm A] connect [[$driver findITerm A] getNet]
+        [$twin findITerm Y] connect $output
+        set first {}
+        set second {}
+        foreach pair [lrange $keyed 0 [expr {$half - 1}]] {
+            lappend first [lindex $pair 1]
+        }
+        foreach pair [lrange $keyed $half end] {
+            set iterm [lindex $pair 1]
+            lappend second $iterm
+            $iterm disconnect
+            $iterm connect $output
+        }
+        foreach {inst part} [list $driver $first $twin $second] {
+            set sx 0
+            set sy 0
+            foreach iterm $part {
+                lassign [[$iterm getInst] getLocation] x y
+                incr sx $x
+                incr sy $y
+            }
+            $inst setLocation [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]
+            $inst setPlacementStatus PLACED
+        }
+        incr clock_twins
+        puts [format "eco: clock net %s at %.1f ps split over %d loads" [$net getName] $slew [llength $loads]]
+    } elseif {[dict exists $next_buffer $master]} {
+        $driver swapMaster [[ord::get_db] findMaster [dict get $next_buffer $master]]
+        incr clock_upsized
+        puts [format "eco: clock net %s at %.1f ps: driver %s to %s" [$net getName] $slew [$driver getName] [dict get $next_buffer $master]]
+    } elseif {[dict exists $next_gate $master]} {
+        $driver swapMaster [[ord::get_db] findMaster [dict get $next_gate $master]]
+        incr clock_upsized
+        puts [format "eco: clock net %s at %.1f ps: gate %s to %s" [$net getName] $slew [$driver getName] [dict get $next_gate $master]]
+    } else {
+        lappend clock_left [$net getName]
+    }
+}
+set line "eco: $clock_twins clock nets split and $clock_upsized clock drivers upsized over $eco_clock_slew ps at SS; left: [llength $clock_left] $clock_left"
+puts $line
+exec echo $line >> $report
 
 # Slew and capacitance, after the cloned gates of earlier repair
 # The repair skips a net held by case analysis, so scan_en is free while it
