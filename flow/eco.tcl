@@ -322,6 +322,11 @@ foreach inst [$block getInsts] {
         lappend touched $inst
     } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         lappend touched $inst
+    } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+        # Split clock drivers stand amid their loads, off the sites, and are
+        # legalised with the new cells (run r16: four of them locked off the
+        # sites, four router shorts on M1 and no fill)
+        lappend touched $inst
     } elseif {![$inst isFixed]} {
         $inst setPlacementStatus LOCKED
     }
