@@ -384,12 +384,23 @@ Clock slew 108.8 ps at TT at 9 clock pins (r14)         Cause read: the slew pas
                                                         5. In r15: 10 register clock pins at
                                                         71.4 ps at TT (one leaf net under the
                                                         wall) and 32 tree-pin edges at up to
-                                                        148.1 ps; open in ``signoff/pending``
-Register skew 94.1 ps at SS, 80.7 ps at FF (r15)        Open: registers behind a tree net whose
-                                                        driver stayed 150 µm from its loads; the
-                                                        balance adds delay only
-Three pins over the 320 ps slew limit, 328.5 ps (r15)   Open: one word register's output net at
-                                                        its RAM mouth; r14 met the limit
+                                                        148.1 ps. The passes had measured low;
+                                                        they measure afresh from 865a677 (2 nets
+                                                        over after the tree, 70.7 ps), and the
+                                                        ECO splits clock nets over 52 ps at SS on
+                                                        extracted parasitics (5 nets in r16). r16
+                                                        stopped before sign-off; open in
+                                                        ``signoff/pending``
+Register skew 94.1 ps at SS, 80.7 ps at FF (r15)        Balance to the latest register (865a677),
+                                                        441.4 to 477.7 ps at SS on the placement
+                                                        estimate in r16; routed skew not
+                                                        measured, open
+Three pins over the 320 ps slew limit, 328.5 ps (r15)   Buffer beside each register output with a
+                                                        load beyond 40 µm (865a677): 28 pins over
+                                                        before the ECO in r16 against 221 in r15;
+                                                        not signed off, open
+Split clock drivers locked off the sites in the ECO     A moved cell is legalised with the new
+(r16: four M1 violations, fill stopped)                 cells (7a03b2b); not yet run to the end
 RTL assertions were run by no bench: sign-off's bench   ``make sim-assert`` builds the bench with
 builds without ``--assert``                             ``--assert`` and runs every run, with a
                                                         failing case (50bb770), in CI and

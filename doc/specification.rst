@@ -510,6 +510,14 @@ which has no rows. Global placement otherwise pulled the current-ring words
 toward their readers and kept repair buffers on the read nets that
 legalization moved up to 130 µm away (runs r13 and r14).
 
+The word registers' outputs then run 60 to 70 µm to the selects, further than
+the output stage of a scan register drives within the 320 ps pin limit once
+the nets are routed among the mouths (221 pins over the limit at SS on run
+r15's routed block, nearly all of them word outputs). After the clock tree,
+every register output with a load farther than 40 µm therefore gets a buffer
+beside the register for its loads beyond 20 µm, and the scan neighbour stays
+on the register.
+
 The logic occupies the connected L-shaped region below the wall. Luma enters
 the band at the west, the search sits in the band under the reference RAMs,
 and compensation, alias estimation, blend and the vector RAMs sit in the east
@@ -603,11 +611,29 @@ r14, 303 nets over after six passes). A leaf net with a register farther than
 layers, where the estimate does not see their detours (108.8 ps at TT after
 routing on a 65 µm leaf in run r14). A wire-bound net of up to three tree
 loads over more than 100 µm takes a repeater halfway to its farthest load,
-and a driver left far from its loads moves halfway toward them. The stage
-then balances the register and RAM clock pins at SS on
-the same estimate, and repeats up to three slew passes after the balance: a pin of the tree whose sinks all arrive at least one
-buffer's delay before the 98th percentile of the register arrivals gets delay
-buffers in front of it, as high in the tree as the needs allow. The balance
-is judged on the placement estimate because it ranked the leaves of a routed
-tree as the routed block did (run r10: correlation 0.98 over 552 leaf nets);
-the skew that counts is the routed one.
+and a driver left far from its loads moves halfway toward them. Each pass,
+and each step of the balance, reads the constraints again before it measures,
+because slews read after the passes' edits to the database without that read
+stayed below what the same netlist gave afterwards (worst 90.4 against
+159.5 ps at SS on run r15's placement, and 153 ps once routed).
+
+The stage then balances the register and RAM clock pins at SS on the same
+estimate and repeats up to three slew passes after the balance. The target is
+the latest register arrival. A pin of the tree whose sinks all arrive at least
+one buffer's delay before it gets delay buffers in front of it, as high in the
+tree as the needs allow. With the 98th percentile as the target (up to run
+r15), the sequencer, behind a branch of long-wire buffers, stayed 20 to 50 ps
+later than the registers that it feeds at the RAM mouths, and those paths were
+the worst at global route. The balance is judged on the placement estimate
+because it ranked the leaves of a routed tree as the routed block did (run
+r10: correlation 0.98 over 552 leaf nets), but the skew that counts is the
+routed one.
+
+The ECO stage measures every clock net again on extracted parasitics. A net
+over 52 ps at SS is split between its driver and a twin on the same input when
+it has four loads or more, and otherwise takes the next driver size. On
+wire-bound nets the slow corner reads about 4 ps above the typical one (run
+r15), so the bar leaves a few picoseconds for the ECO's own routing below the
+sign-off limit of 60 ps at TT. A leaf net under the RAM mouths needed this in
+run r15, where 17 registers within 39 µm of their driver took 85 µm of M2 and
+M3 and read 71.4 ps at TT against 47.5 ps estimated at SS.

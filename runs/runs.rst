@@ -43,6 +43,10 @@ r15   06f3812, 4     tree       +0.5      0         +15.0      −         −  
 r15   06f3812, 4     route      −45.2     −452.0    −5.7 (FF)  0         −      −           r15_release_2_0
 r15   06f3812, 4     ECO        −29.0     −116.2    −5.4 (FF)  0         0      −           r15_release_2_0 (routed)
 r15   06f3812, 4     signoff    +18.2     0         +7.6       0         0      7,461.9     r15_release_2_0
+r16   9763e55, 4     tree       +3.6      0         +15.0      −         −      −           r16_release_2_0
+r16   9763e55, 4     route      −39.3     −517.3    −3.3 (FF)  0         −      −           r16_release_2_0
+r16   9763e55, 4     ECO        −34.0     −151.9    −8.8 (FF)  0         0      −           r16_release_2_0 (routed)
+r16   9763e55, 4     ECO        +10.9     0         +10.0 (FF) −         4      −           r16_release_2_0 (repaired)
 ====  =============  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 The hold figures of the r13 rows are those of the FF corner after the clock
@@ -56,3 +60,8 @@ of 06f3812 (``SEARCH_X`` = 4) and the sign-off figures of its final block,
 whose verdict was SIGNOFF FAIL on clock-pin slew and three pins over the
 slew limit; the trial row is the placement at ``SEARCH_X`` = 5 before the
 setting was chosen again.
+The r16 rows give the clean run of 9763e55 with the clock-tree, register-output
+and ECO changes of 865a677. The repaired ECO row is the ECO's own estimate, with
+the changed nets on global routes and four detailed-route violations at clock
+drivers that it had locked off the sites; the finish stage stopped there, so
+the run has no sign-off row.

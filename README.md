@@ -29,11 +29,16 @@ it. The tables below give release 1.1's figures unless they name release
 
 Release 2.0 (section below) cuts the line rings by 40% to 55% by netlist
 and, by the sizing rule, keeps `SEARCH_X` = 4 at the same latency. Its third
-whole sign-off run, r15 (commit 06f3812), meets setup and hold and misses
-the clock-slew limit at 10 clock pins (71.4 ps at TT) and the pin-slew limit
-at 3 pins (328.5 ps at SS); `signoff/pending` lists these and two project
-targets with their causes, and `runs/r15_release_2_0.rst` records the run.
-Release 1.1 therefore stays the signed-off release.
+whole sign-off run, r15 (commit 06f3812), met setup and hold and missed the
+clock-slew limit at 10 clock pins (71.4 ps at TT) and the pin-slew limit at
+3 pins (328.5 ps at SS). The fourth, r16 (commit 9763e55), carries the
+clock-tree, register-output and ECO changes made for those misses (pins over
+the slew limit before the ECO fell from 221 to 28), and stopped in its fill
+stage, before sign-off, on four clock drivers that the ECO had left off the
+placement sites; commit 7a03b2b fixes that. `signoff/pending` lists the open
+items with their causes and attempts, and `runs/r15_release_2_0.rst` and
+`runs/r16_release_2_0.rst` record the runs. Release 1.1 therefore stays the
+signed-off release.
 
 ## Targets and results
 
@@ -79,8 +84,8 @@ is not known. The points that `doc/integration.rst` lists as not checked
 (section 10) and the surviving mutants that `doc/verification.rst` lists
 (section 3) stay open. Release 2.0 is not signed off; `signoff/pending`
 holds its four open rows (clock-pin slew, pin slew, clock-tree slew and
-register skew of run r15), and `doc/design_review.rst` (section 4.1) and
-the section below give their causes. `make signoff` at the head of the tree
+register skew), and `doc/design_review.rst` (section 4.1) and the section
+below give their causes. `make signoff` at the head of the tree
 builds release 2.0, whose sign-off verdict with those rows listed is OPEN,
 not PASS. Sign-off's bench builds without Verilator's `--assert`, so the
 RTL's assertions run only in the project's `make sim-assert`.
@@ -192,9 +197,17 @@ ECO's repair to a 10 ps margin, and misses four targets, each listed in
 
 The project's other checks of r15 passed, among them scan shift, four-state
 reset, SLVT, floorplan, kit, views readback, notch trial, `sim-assert` and
-`decode-equiv`. The release run was not started. Records:
-`runs/r13_rings_and_range.rst`, `runs/r14_release_2_0.rst` and
-`runs/r15_release_2_0.rst` (five worst setup and hold paths among them).
+`decode-equiv`. The release run was not started.
+
+Run r16 (clean clone of 9763e55) measures the clock tree afresh in each slew
+pass, balances it to the latest register, buffers register outputs with loads
+beyond 40 µm, and splits clock nets over 52 ps at SS in the ECO. It reached
+−39.3 ps at global route (−45.2 in r15), 28 pins over the slew limit before
+the ECO (221 in r15) and +10.9 ps on the ECO's own estimate, and stopped in
+the fill stage on four split clock drivers that the ECO had locked off the
+sites. It has no sign-off verdict. Records: `runs/r13_rings_and_range.rst`,
+`runs/r14_release_2_0.rst`, `runs/r15_release_2_0.rst` (five worst setup and
+hold paths among them) and `runs/r16_release_2_0.rst`.
 The hand-off views and the integration notes stay those of release 1.1.
 
 ## Release 1.1
