@@ -388,19 +388,26 @@ Clock slew 108.8 ps at TT at 9 clock pins (r14)         Cause read: the slew pas
                                                         they measure afresh from 865a677 (2 nets
                                                         over after the tree, 70.7 ps), and the
                                                         ECO splits clock nets over 52 ps at SS on
-                                                        extracted parasitics (5 nets in r16). r16
-                                                        stopped before sign-off; open in
+                                                        extracted parasitics (5 nets in r16).
+                                                        r16 resumed: ``clocks`` pass (45.0 ps),
+                                                        but the net above two splits read
+                                                        214.9 ps at TT; open in
                                                         ``signoff/pending``
 Register skew 94.1 ps at SS, 80.7 ps at FF (r15)        Balance to the latest register (865a677),
                                                         441.4 to 477.7 ps at SS on the placement
-                                                        estimate in r16; routed skew not
-                                                        measured, open
+                                                        estimate in r16; 102.9 ps at SS after
+                                                        the ECO's splits (r16 resumed), open
 Three pins over the 320 ps slew limit, 328.5 ps (r15)   Buffer beside each register output with a
                                                         load beyond 40 µm (865a677): 28 pins over
                                                         before the ECO in r16 against 221 in r15;
-                                                        not signed off, open
+                                                        5 pins at up to 379.8 ps after the ECO
+                                                        (r16 resumed), open
 Split clock drivers locked off the sites in the ECO     A moved cell is legalised with the new
-(r16: four M1 violations, fill stopped)                 cells (7a03b2b); not yet run to the end
+(r16: four M1 violations, fill stopped)                 cells (7a03b2b): 0 violations, fill
+                                                        passed (r16 resumed), closed
+ECO clock split lengthens the net above it and moves    Open: setup −33.4 ps, hold −39.6 ps at FF
+the sequencer's registers apart (r16 resumed)           in the sequencer; the split must check
+                                                        the net above it
 RTL assertions were run by no bench: sign-off's bench   ``make sim-assert`` builds the bench with
 builds without ``--assert``                             ``--assert`` and runs every run, with a
                                                         failing case (50bb770), in CI and

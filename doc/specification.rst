@@ -636,4 +636,7 @@ wire-bound nets the slow corner reads about 4 ps above the typical one (run
 r15), so the bar leaves a few picoseconds for the ECO's own routing below the
 sign-off limit of 60 ps at TT. A leaf net under the RAM mouths needed this in
 run r15, where 17 registers within 39 µm of their driver took 85 µm of M2 and
-M3 and read 71.4 ps at TT against 47.5 ps estimated at SS.
+M3 and read 71.4 ps at TT against 47.5 ps estimated at SS. In run r16 the splits
+passed ``clocks``, but a split adds a load to the net above and moves the
+driver, and the net above two of them read 214.9 ps at TT, so the split does
+not yet hold the tree's other targets.

@@ -9,7 +9,8 @@ Run
 an empty ``build`` and an empty ``signoff/pending``. The RTL is that of run
 r15 (``SEARCH_X`` = 4, D = 40), and the stages up to the scan chains gave
 r15's databases again (placement +2.60 ps at SS). The run stopped in the
-finish stage, before sign-off (below).
+finish stage, before sign-off (below), and was resumed from the ECO stage
+after a fix.
 
 Causes read on r15's build
 ==========================
@@ -99,9 +100,59 @@ the sites. The ECO's detailed route left four M1 violations at them (three
 shorts and one spacing, all on the split nets), and the fill stopped on the
 placement check. Commit 7a03b2b legalises a moved cell with the new ones.
 
+Resumed from the ECO
+====================
+
+The same clone was brought to 7a03b2b and ``make signoff NUM_THREADS=8`` ran
+again in the same ``build``. Every stage up to global and detailed route
+found its inputs unchanged, and the ECO and every later stage ran again.
+This is a resumed run, not a clean one. Its ECO gave the same repair lines
+with 256 cells added or resized on 488 nets and 0 detailed-route violations,
+and the fill passed.
+
+``signoff run`` gave SIGNOFF FAIL with 24 checks passed and three failed,
+as the following table gives. ``clocks`` passed: the slowest register clock
+pin reads 45.0 ps at TT (71.4 ps in r15).
+
+==============================================  ==================================================
+Checks                                          Result
+==============================================  ==================================================
+clocks, size, structure, placement, design,     pass
+grid, equiv, bench, macros, crossings,
+coverage, parasitics, corners, rtl, lvs,
+power, exceptions, constrained, sdc, gatesim,
+ir, drc, mutants, goals
+slack                                           fail: setup −33.4 ps at SS (19 endpoints),
+                                                ``u_sequencer.y[1]`` to ``u_sequencer.next_base[1]``;
+                                                hold −39.6 ps at FF (87 endpoints) and −18.0 ps
+                                                at TT, ``u_sequencer.gap[4]`` to
+                                                ``u_sequencer.gap_ok``
+electrical                                      fail: 5 pins over 320 ps at SS, worst
+                                                ``wire7606/A`` at 379.8 ps
+routing                                         fail: one M4 corner spacing at a current-ring
+                                                RAM read pin (``net8775``, 25.0, 98.7 µm)
+==============================================  ==================================================
+
+Other figures: hold +17.0 ps at SS; register skew 102.9 ps and latency
+437 ps at SS; 71.5 mW; IR drop 1.88%; 0 DRC; 40,282 cells synthesized and
+47,049 placed, cell area 7,538.1 µm²; 559.6 mm of wire; D = 40 (goal
+met). The project's ``check-extras`` failed on the clock-tree slew check (4
+pin edges over 60 ps at TT, worst ``wire9167/A`` at 214.9 ps); ``sim-assert``,
+``decode-equiv``, ``check-floorplan`` and their failing cases passed, and the
+remaining steps had not ended when this record was written.
+
+The timing misses are all in the sequencer, whose registers hang below the
+two nets that the ECO split behind ``wire9167``. A split puts a twin on the
+driver's input net and moves the driver to its half of the loads, so that
+input net (``wire9167``'s, two loads before) grew long and read 214.9 ps at
+TT, and the sequencer's registers moved apart in clock arrival. The ECO
+judged its timing with the new clock nets unrouted, which hid this. The split
+must therefore check the net above it, as the tree stage's passes do, or
+leave a net whose driver's input is slow to a repeater on that input.
+
 Not checked
 ===========
 
-Sign-off, the project's checks and the views of this layout were not run,
-because the finish stage stopped. The register skew of the routed tree was
-not measured.
+The release run. The views and the integration notes of this layout. The
+project's remaining steps of the resumed ``make signoff`` (kit, views, notch
+trial) had not ended when this record was written.

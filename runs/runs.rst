@@ -47,6 +47,7 @@ r16   9763e55, 4     tree       +3.6      0         +15.0      −         −  
 r16   9763e55, 4     route      −39.3     −517.3    −3.3 (FF)  0         −      −           r16_release_2_0
 r16   9763e55, 4     ECO        −34.0     −151.9    −8.8 (FF)  0         0      −           r16_release_2_0 (routed)
 r16   9763e55, 4     ECO        +10.9     0         +10.0 (FF) −         4      −           r16_release_2_0 (repaired)
+r16   7a03b2b, 4     signoff    −33.4     −300.2    −39.6 (FF) 0         0      7,538.1     r16_release_2_0 (resumed)
 ====  =============  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 The hold figures of the r13 rows are those of the FF corner after the clock
@@ -65,3 +66,5 @@ and ECO changes of 865a677. The repaired ECO row is the ECO's own estimate, with
 the changed nets on global routes and four detailed-route violations at clock
 drivers that it had locked off the sites; the finish stage stopped there, so
 the run has no sign-off row.
+The resumed r16 row is the sign-off of the same build after the ECO and later
+stages ran again at 7a03b2b.

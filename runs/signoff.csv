@@ -3,16 +3,17 @@ tms,bench_cycles,10149
 tms,bench_latency_cycles,472
 tms,bench_line_period_cycles,144
 tms,bench_pixels_per_cycle,1
-tms,cell_area_um2,8098.81
+tms,cell_area_um2,7538.12
 tms,core_area_um2,115592
 tms,die_area_um2,117107
 tms,excepted_endpoints,0
 tms,exceptions,2
-tms,hold_slack_ns,0.009939
+tms,hold_slack_ns,-0.039584
 tms,latency_beyond_three_lines,40
+tms,latency_d_cycles,40
 tms,period_ns,1.176
-tms,power_mw,72.1622
-tms,setup_slack_ns,0.010269
-tms,synth_cells,49439
-tms,timed_endpoints,37858
-tms,wire_length_um,481039
+tms,power_mw,71.5474
+tms,setup_slack_ns,-0.03339
+tms,synth_cells,40282
+tms,timed_endpoints,35926
+tms,wire_length_um,559607

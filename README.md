@@ -32,11 +32,13 @@ and, by the sizing rule, keeps `SEARCH_X` = 4 at the same latency. Its third
 whole sign-off run, r15 (commit 06f3812), met setup and hold and missed the
 clock-slew limit at 10 clock pins (71.4 ps at TT) and the pin-slew limit at
 3 pins (328.5 ps at SS). The fourth, r16 (commit 9763e55), carries the
-clock-tree, register-output and ECO changes made for those misses (pins over
-the slew limit before the ECO fell from 221 to 28), and stopped in its fill
-stage, before sign-off, on four clock drivers that the ECO had left off the
-placement sites; commit 7a03b2b fixes that. `signoff/pending` lists the open
-items with their causes and attempts, and `runs/r15_release_2_0.rst` and
+clock-tree, register-output and ECO changes made for those misses. Its clean
+run stopped in the fill stage on four clock drivers that the ECO had left off
+the sites, and resumed from the ECO stage at 7a03b2b it gave SIGNOFF FAIL
+with `clocks` passed (45.0 ps at TT) and `slack`, `electrical` and `routing`
+failed (setup −33.4 ps and hold −39.6 ps in the sequencer, 5 pins over
+320 ps, one M4 spacing marker). `signoff/pending` lists the open items with
+their causes and attempts, and `runs/r15_release_2_0.rst` and
 `runs/r16_release_2_0.rst` record the runs. Release 1.1 therefore stays the
 signed-off release.
 
@@ -83,7 +85,7 @@ Known gaps: the routed skew was measured on two netlists of the same RTL
 is not known. The points that `doc/integration.rst` lists as not checked
 (section 10) and the surviving mutants that `doc/verification.rst` lists
 (section 3) stay open. Release 2.0 is not signed off; `signoff/pending`
-holds its four open rows (clock-pin slew, pin slew, clock-tree slew and
+holds its open rows (setup, hold, pin slew, routing, clock-tree slew and
 register skew), and `doc/design_review.rst` (section 4.1) and the section
 below give their causes. `make signoff` at the head of the tree
 builds release 2.0, whose sign-off verdict with those rows listed is OPEN,
@@ -179,7 +181,7 @@ sign-off's unless the row names another source.
 | Static IR drop | 1.87% | 1.88% |
 | DRC, LVS | 0, pass | 0, pass |
 
-Release 2.0 is not signed off. Its three whole runs were the clean run of
+Release 2.0 is not signed off. Its first three whole runs were the clean run of
 c63976d (stopped at global route at −120.0 ps), r14 (setup −3.4 ps at SS
 and 9 clock pins at 108.8 ps) and r15. r15 met setup with +18.2 ps after the
 ECO's repair to a 10 ps margin, and misses four targets, each listed in
@@ -205,7 +207,11 @@ beyond 40 µm, and splits clock nets over 52 ps at SS in the ECO. It reached
 −39.3 ps at global route (−45.2 in r15), 28 pins over the slew limit before
 the ECO (221 in r15) and +10.9 ps on the ECO's own estimate, and stopped in
 the fill stage on four split clock drivers that the ECO had locked off the
-sites. It has no sign-off verdict. Records: `runs/r13_rings_and_range.rst`,
+sites. Resumed from the ECO stage at 7a03b2b on the same build, it gave
+SIGNOFF FAIL: the ECO's clock splits lengthened the net above two of them
+(214.9 ps at TT) and moved the sequencer's registers apart, so setup
+(−33.4 ps) and hold (−39.6 ps at FF) failed there, and 5 pins over the slew
+limit and one routing marker were left. Records: `runs/r13_rings_and_range.rst`,
 `runs/r14_release_2_0.rst`, `runs/r15_release_2_0.rst` (five worst setup and
 hold paths among them) and `runs/r16_release_2_0.rst`.
 The hand-off views and the integration notes stay those of release 1.1.
