@@ -150,6 +150,9 @@ judged its timing with the new clock nets unrouted, which hid this. The split
 must therefore check the net above it, as the tree stage's passes do, or
 leave a net whose driver's input is slow to a repeater on that input.
 
+``runs/r16_layout.png`` is the final database of the resumed run, drawn by
+``flow/layout_picture.py`` in the finish stage and copied from the build.
+
 Not checked
 ===========
 
