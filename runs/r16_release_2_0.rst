@@ -138,8 +138,9 @@ Other figures: hold +17.0 ps at SS; register skew 102.9 ps and latency
 47,049 placed, cell area 7,538.1 µm²; 559.6 mm of wire; D = 40 (goal
 met). The project's ``check-extras`` failed on the clock-tree slew check (4
 pin edges over 60 ps at TT, worst ``wire9167/A`` at 214.9 ps); ``sim-assert``,
-``decode-equiv``, ``check-floorplan`` and their failing cases passed, and the
-remaining steps had not ended when this record was written.
+``decode-equiv``, ``check-floorplan``, ``check-kit``, ``views-bad``, the notch
+trial and their failing cases passed (11 steps passed, 2 failed, the other
+being ``signoff-run``).
 
 The timing misses are all in the sequencer, whose registers hang below the
 two nets that the ECO split behind ``wire9167``. A split puts a twin on the
@@ -156,6 +157,7 @@ leave a net whose driver's input is slow to a repeater on that input.
 Not checked
 ===========
 
-The release run. The views and the integration notes of this layout. The
-project's remaining steps of the resumed ``make signoff`` (kit, views, notch
-trial) had not ended when this record was written.
+The release run. The integration notes were not brought to this layout,
+because it is not signed off. The clock-tree and electrical reports of
+``check-extras`` did not run, since its clock-tree slew check stopped the
+step.
