@@ -602,7 +602,7 @@ insertion delay by gate at SS and FF.
 The tree builder is asked for four static levels: with the stream words on
 gated clocks fewer registers hang on the free tree, and at three levels its
 last nets reached 35 loads over 230 µm (run r14). The tree stage then repeats
-its slew passes over the whole tree, up to six times, until no net is over
+its slew passes over the whole tree, up to eight times, until no net is over
 50 ps at SS. A slow net with a buffer driver gets a twin that takes half its
 loads, unless the driver's own input is slow, in which case the net above is
 treated first (twins had climbed the tree pass by pass to the root in run
@@ -611,7 +611,15 @@ r14, 303 nets over after six passes). A leaf net with a register farther than
 layers, where the estimate does not see their detours (108.8 ps at TT after
 routing on a 65 µm leaf in run r14). A wire-bound net of up to three tree
 loads over more than 100 µm takes a repeater halfway to its farthest load,
-and a driver left far from its loads moves halfway toward them. Each pass,
+and a driver left far from its loads moves halfway toward them from the
+driver above. A driver that already stands halfway takes its clock instead
+from the nearest net below the same clock gate that arrives no later than
+its old input and stands at most half as far from its loads, and moves amid
+its loads; the balance then meets the earlier arrival with delay buffers
+beside them. The tree builder had hung the sequencer's registers, 30 µm from
+the root, on a branch that runs 150 µm out to the corner and back, and in
+run r16 that branch's last driver was moved to the same halfway point in
+every pass and left at 74.9 ps at SS. Each pass,
 and each step of the balance, reads the constraints again before it measures,
 because slews read after the passes' edits to the database without that read
 stayed below what the same netlist gave afterwards (worst 90.4 against
@@ -629,14 +637,15 @@ because it ranked the leaves of a routed tree as the routed block did (run
 r10: correlation 0.98 over 552 leaf nets), but the skew that counts is the
 routed one.
 
-The ECO stage measures every clock net again on extracted parasitics. A net
-over 52 ps at SS is split between its driver and a twin on the same input when
-it has four loads or more, and otherwise takes the next driver size. On
-wire-bound nets the slow corner reads about 4 ps above the typical one (run
-r15), so the bar leaves a few picoseconds for the ECO's own routing below the
-sign-off limit of 60 ps at TT. A leaf net under the RAM mouths needed this in
-run r15, where 17 registers within 39 µm of their driver took 85 µm of M2 and
-M3 and read 71.4 ps at TT against 47.5 ps estimated at SS. In run r16 the splits
-passed ``clocks``, but a split adds a load to the net above and moves the
-driver, and the net above two of them read 214.9 ps at TT, so the split does
-not yet hold the tree's other targets.
+The ECO stage measures every clock net again on extracted parasitics, and a
+net over 52 ps at SS takes the next size of its driver. On wire-bound nets the
+slow corner reads about 4 ps above the typical one (run r15), so the bar
+leaves a few picoseconds for the ECO's own routing below the sign-off limit
+of 60 ps at TT. A leaf net under the RAM mouths needed this in run r15, where
+17 registers within 39 µm of their driver took 85 µm of M2 and M3 and read
+71.4 ps at TT against 47.5 ps estimated at SS. The ECO of run r16 split such
+nets between the driver and a twin on the same input instead: that passed
+``clocks``, but each twin loaded the net above it and moved the driver, the
+net above two splits read 214.9 ps at TT, and the sequencer's registers below
+them lost setup and hold, because the ECO timed the new nets without their
+wires. The ECO no longer splits clock nets.

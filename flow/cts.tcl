@@ -332,7 +332,9 @@ if {abs(($x0 + $x1) / 2 - $port_x) + abs(($y0 + $y1) / 2 - $port_y) > 50 * $dbu}
 # Each twin loads the net above it, so the passes repeat over the whole tree
 # until no net is over, up to CLOCK_SLEW_PASSES. With one pass over the tree
 # and one over the leaves, 10 nets were left over at SS (worst 94.4 ps, r10),
-# and a twin's parent net reached 68.1 ps at TT after routing.
+# and a twin's parent net reached 68.1 ps at TT after routing. In run r16 the
+# sixth pass still found two nets over, one behind the other, so up to eight
+# passes run.
 set clock_slew [setting CLOCK_SLEW_PS 50]
 set_propagated_clock [all_clocks]
 set slow_scene [list [sta::find_scene slow]]
@@ -399,7 +401,7 @@ set next_gate {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7
                ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set twins 0
 set gates_upsized 0
-set slew_passes [setting CLOCK_SLEW_PASSES 6]
+set slew_passes [setting CLOCK_SLEW_PASSES 8]
 # One round of slew passes over the whole tree
 # A leaf net routes on the signal layers, whose detours the placement
 # estimate does not see: in run r14 a leaf net with one register 65 um from
@@ -415,6 +417,52 @@ set repeat_span [expr {[setting REPEAT_SPAN_UM 100] * [$block getDbUnitsPerMicro
 set repeaters 0
 set recentred 0
 set recentre_slack [expr {[setting RECENTRE_SLACK_UM 30] * [$block getDbUnitsPerMicron]}]
+# The clock net nearest (cx, cy) that lies below the same gate as the
+# driver's input and arrives at SS no later than that input's driver: a net
+# below the driver itself arrives later, so no loop can form. It must stand
+# at most half as far from (cx, cy) as the present parent, else NULL.
+set reparented 0
+proc gate_root {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+}
+proc nearer_parent {driver parent cx cy} {
+    set input [[$driver findITerm A] getNet]
+    set root [gate_root $input]
+    set limit [lindex [slow_arrival "[[$parent getInst] getName]/[[$parent getMTerm] getName]"] 1]
+    lassign [[$parent getInst] getLocation] px py
+    set best [expr {(abs($px - $cx) + abs($py - $cy)) / 2}]
+    set chosen NULL
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK" || $net eq $input || [llength [$net getBTerms]]} {
+            continue
+        }
+        set source [net_driver $net]
+        if {$source eq "NULL" || [$source getInst] eq $driver} {
+            continue
+        }
+        lassign [[$source getInst] getLocation] x y
+        set gap [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$gap >= $best || [gate_root $net] ne $root} {
+            continue
+        }
+        set arrival [lindex [slow_arrival "[[$source getInst] getName]/[[$source getMTerm] getName]"] 1]
+        if {$arrival > $limit} {
+            continue
+        }
+        set best $gap
+        set chosen $net
+    }
+    return $chosen
+}
 proc leaf_reach_over {net} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -521,9 +569,52 @@ proc slew_passes {passes label} {
                 set parent [net_driver [[$driver findITerm A] getNet]]
                 if {$parent ne "NULL"} {
                     lassign [[$parent getInst] getLocation] px py
-                    $driver setLocation [expr {($px + $cx) / 2}] [expr {($py + $cy) / 2}]
+                    set nx [expr {($px + $cx) / 2}]
+                    set ny [expr {($py + $cy) / 2}]
+                    if {abs($nx - $dx) + abs($ny - $dy) > $::recentre_slack / 2} {
+                        $driver setLocation $nx $ny
+                        $driver setPlacementStatus PLACED
+                        incr ::recentred
+                        continue
+                    }
+                    # A driver that already stands halfway gains nothing from
+                    # another move: the hop from the driver above is too long
+                    # for one wire (run r16: a BUFx24 halfway between a driver
+                    # 95 um away and its four loads, recentred to the same
+                    # spot in every pass and left at 74.9 ps at SS, with 11
+                    # loads behind it at 70.7). The tree builder had hung
+                    # those loads, 30 um from the root, on a branch that runs
+                    # 150 um out to the corner and back. The driver takes its
+                    # clock from the nearest net of the same gate that
+                    # arrives no later than the one it leaves, and stands
+                    # amid its loads; the balance then pays the earlier
+                    # arrival back with delay buffers beside them. A
+                    # repeater in its old place serves where no such net is
+                    # near.
+                    set input [[$driver findITerm A] getNet]
+                    set nearer [nearer_parent $driver $parent $cx $cy]
+                    if {$nearer ne "NULL"} {
+                        [$driver findITerm A] disconnect
+                        [$driver findITerm A] connect $nearer
+                        $driver setLocation $cx $cy
+                        $driver setPlacementStatus PLACED
+                        incr ::reparented
+                        puts [format "cts: %s takes its clock from %s instead of %s" \
+                            [$driver getName] [$nearer getName] [$input getName]]
+                        continue
+                    }
+                    set repeater [odb::dbInst_create $block [$driver getMaster] clkbuf_repeat_$::repeaters]
+                    set output [odb::dbNet_create $block clknet_repeat_$::repeaters]
+                    $output setSigType CLOCK
+                    [$repeater findITerm A] connect $input
+                    [$repeater findITerm Y] connect $output
+                    [$driver findITerm A] disconnect
+                    [$driver findITerm A] connect $output
+                    $repeater setLocation $nx $ny
+                    $repeater setPlacementStatus PLACED
+                    $driver setLocation $cx $cy
                     $driver setPlacementStatus PLACED
-                    incr ::recentred
+                    incr ::repeaters
                     continue
                 }
             }
@@ -827,8 +918,8 @@ foreach net [$block getNets] {
         }
     }
 }
-puts [format "cts: %d twin buffers, %d repeaters, %d drivers moved to their loads, %d gates upsized, %d clock nets left over %s ps at SS, worst %.1f ps" \
-    $twins $repeaters $recentred $gates_upsized $over $clock_slew $worst]
+puts [format "cts: %d twin buffers, %d repeaters, %d drivers moved to their loads, %d drivers on a nearer parent, %d gates upsized, %d clock nets left over %s ps at SS, worst %.1f ps" \
+    $twins $repeaters $recentred $reparented $gates_upsized $over $clock_slew $worst]
 
 # Port budgets follow the tree
 clock_audit "before the constraints"

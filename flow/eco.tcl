@@ -137,6 +137,16 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50
 global_route -start_incremental
+# Nets that the repair makes or changes are timed on their global routes;
+# the rest keep their extracted parasitics, which are read over the estimate.
+# In run r16 the ECO read +10.9 ps after its repair and sign-off -33.4 ps, and
+# its new wire buffers read up to 379.8 ps of slew at sign-off against 320.
+# With the global-route estimate, a buffer inserted there legalises itself at
+# once, which needs the detailed placer's grid: insert_buffer stopped with a
+# signal in Opendp::pointOffMacro without it. detailed_placement on the
+# routed block moved no cell (trial on run r16's routed block).
+detailed_placement
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
@@ -192,15 +202,17 @@ puts "eco: $port_index port buffers added before repair"
 # took 85 um of wire for 17 registers within 39 um of its driver (run r15:
 # 75 ps at SS and 71.4 ps at TT at sign-off, against 47.5 ps estimated on
 # placement). A clock net whose extracted slew at SS exceeds
-# ECO_CLOCK_SLEW_PS is split between its driver and a twin on the same input,
-# each standing amid its half of the loads, or, with fewer than four loads,
-# takes a larger driver. The twins keep the level's depth, so the registers'
-# arrivals move by a few picoseconds; timing repair follows.
+# ECO_CLOCK_SLEW_PS takes the next size of its driver. A change of size keeps
+# the net's extracted wire, so the timing repair below sees it as routed.
+# Splits of such nets between the driver and a twin on the same input were
+# tried in run r16: each twin loaded the net above it and moved the driver,
+# the net above two splits read 214.9 ps at TT at sign-off, and the sequencer
+# registers below it lost 33.4 ps of setup and 39.6 ps of hold at FF, since
+# the new nets were timed here without their wires.
 set next_buffer {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
                  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set next_gate {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
                ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
-set clock_twins 0
 set clock_upsized 0
 set clock_left {}
 foreach net [$block getNets] {
@@ -208,13 +220,11 @@ foreach net [$block getNets] {
         continue
     }
     set driver NULL
-    set loads {}
     set slew 0.0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         } else {
-            lappend loads $iterm
             set slew [expr {max($slew, [pin_slew $iterm])}]
         }
     }
@@ -222,53 +232,7 @@ foreach net [$block getNets] {
         continue
     }
     set master [[$driver getMaster] getName]
-    if {[string match BUF* $master] && [llength $loads] >= 4} {
-        lassign [$driver getLocation] dx dy
-        set xs {}
-        set ys {}
-        foreach iterm $loads {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-        set keyed {}
-        foreach iterm $loads {
-            lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
-        }
-        set keyed [lsort -integer -index 0 $keyed]
-        set half [expr {[llength $keyed] / 2}]
-        set twin [odb::dbInst_create $block [$driver getMaster] eco_clock_twin_$clock_twins]
-        set output [odb::dbNet_create $block eco_clock_net_$clock_twins]
-        $output setSigType CLOCK
-        [$twin findITerm A] connect [[$driver findITerm A] getNet]
-        [$twin findITerm Y] connect $output
-        set first {}
-        set second {}
-        foreach pair [lrange $keyed 0 [expr {$half - 1}]] {
-            lappend first [lindex $pair 1]
-        }
-        foreach pair [lrange $keyed $half end] {
-            set iterm [lindex $pair 1]
-            lappend second $iterm
-            $iterm disconnect
-            $iterm connect $output
-        }
-        foreach {inst part} [list $driver $first $twin $second] {
-            set sx 0
-            set sy 0
-            foreach iterm $part {
-                lassign [[$iterm getInst] getLocation] x y
-                incr sx $x
-                incr sy $y
-            }
-            $inst setLocation [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]
-            $inst setPlacementStatus PLACED
-        }
-        incr clock_twins
-        puts [format "eco: clock net %s at %.1f ps split over %d loads" [$net getName] $slew [llength $loads]]
-    } elseif {[dict exists $next_buffer $master]} {
+    if {[dict exists $next_buffer $master]} {
         $driver swapMaster [[ord::get_db] findMaster [dict get $next_buffer $master]]
         incr clock_upsized
         puts [format "eco: clock net %s at %.1f ps: driver %s to %s" [$net getName] $slew [$driver getName] [dict get $next_buffer $master]]
@@ -280,7 +244,7 @@ foreach net [$block getNets] {
         lappend clock_left [$net getName]
     }
 }
-set line "eco: $clock_twins clock nets split and $clock_upsized clock drivers upsized over $eco_clock_slew ps at SS; left: [llength $clock_left] $clock_left"
+set line "eco: $clock_upsized clock drivers upsized over $eco_clock_slew ps at SS; left: [llength $clock_left] $clock_left"
 puts $line
 exec echo $line >> $report
 
@@ -323,9 +287,9 @@ foreach inst [$block getInsts] {
     } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         lappend touched $inst
     } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-        # Split clock drivers stand amid their loads, off the sites, and are
-        # legalised with the new cells (run r16: four of them locked off the
-        # sites, four router shorts on M1 and no fill)
+        # A cell that the repair moved may stand off the sites, and is
+        # legalised with the new cells (run r16: four split clock drivers
+        # locked off the sites, four router shorts on M1 and no fill)
         lappend touched $inst
     } elseif {![$inst isFixed]} {
         $inst setPlacementStatus LOCKED
@@ -341,6 +305,19 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus [lindex [dict get $before $name] 2]
     }
 }
+
+# Timing and limits of the repaired block before its detailed route, on the
+# extracted parasitics and the changed nets' global routes
+puts [slack_line "repaired, before detailed route"]
+exec echo [slack_line "repaired, before detailed route"] >> $report
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators > $flow_dir/5_eco_limits_repaired.rpt
+set_case_analysis 0 [get_ports scan_en]
+set handle [open $flow_dir/5_eco_limits_repaired.rpt r]
+set line "eco: [regexp -all {VIOLATED} [read $handle]] pin limits broken after the repair, listed in $flow_dir/5_eco_limits_repaired.rpt"
+close $handle
+puts $line
+exec echo $line >> $report
 
 # Nets whose pins changed or moved
 set rerouted {}
