@@ -391,23 +391,44 @@ Clock slew 108.8 ps at TT at 9 clock pins (r14)         Cause read: the slew pas
                                                         extracted parasitics (5 nets in r16).
                                                         r16 resumed: ``clocks`` pass (45.0 ps),
                                                         but the net above two splits read
-                                                        214.9 ps at TT; open in
-                                                        ``signoff/pending``
+                                                        214.9 ps at TT. r17: no split, one
+                                                        leaf net at 84.8 ps at TT after the
+                                                        ECO's reroute (row below)
 Register skew 94.1 ps at SS, 80.7 ps at FF (r15)        Balance to the latest register (865a677),
                                                         441.4 to 477.7 ps at SS on the placement
                                                         estimate in r16; 102.9 ps at SS after
-                                                        the ECO's splits (r16 resumed), open
+                                                        the ECO's splits (r16 resumed); 61.0 ps
+                                                        at SS in r17, open
 Three pins over the 320 ps slew limit, 328.5 ps (r15)   Buffer beside each register output with a
                                                         load beyond 40 µm (865a677): 28 pins over
                                                         before the ECO in r16 against 221 in r15;
                                                         5 pins at up to 379.8 ps after the ECO
-                                                        (r16 resumed), open
+                                                        (r16 resumed); 4 before and none after
+                                                        the ECO in r17 (``electrical`` pass),
+                                                        closed
 Split clock drivers locked off the sites in the ECO     A moved cell is legalised with the new
 (r16: four M1 violations, fill stopped)                 cells (7a03b2b): 0 violations, fill
                                                         passed (r16 resumed), closed
-ECO clock split lengthens the net above it and moves    Open: setup −33.4 ps, hold −39.6 ps at FF
-the sequencer's registers apart (r16 resumed)           in the sequencer; the split must check
-                                                        the net above it
+ECO clock split lengthens the net above it and moves    The ECO upsizes clock drivers and splits
+the sequencer's registers apart (r16 resumed)           no net (e3d2a3b): r17 met setup (+12.0 ps
+                                                        at SS) and hold (+6.4 ps at FF), closed
+The ECO judged its repair before the nets that it       Changed nets timed on their global routes
+changed were routed: +10.9 ps on its estimate, −33.4    under the extracted parasitics (e3d2a3b),
+ps at sign-off (r16)                                    which put about a third less wire on a
+                                                        changed net than extraction (probe in
+                                                        record r17): +10.2 ps estimated and +12.0
+                                                        ps at sign-off in r17, closed
+Sequencer's branch ran 150 µm out and back; its driver  The driver takes its clock from the
+was moved to the same spot in every slew pass (r16)     nearest earlier net below the same gate
+                                                        (e3d2a3b): no net over 50 ps after the
+                                                        tree, mean latency 403.6 ps at SS in r17,
+                                                        closed
+One M4 corner spacing at a RAM read pin after the       Not seen again: ``routing`` passed in r17;
+ECO's reroute (r16 resumed)                             no change was made for it
+The ECO's full reroute left one leaf net at 84.8 ps at  Clock stage after the ECO (004f03c)
+TT on five register clock pins (r17)                    measures at TT on extracted parasitics and
+                                                        gives the slow loads a twin; result in run
+                                                        r17 resumed (record r17)
 RTL assertions were run by no bench: sign-off's bench   ``make sim-assert`` builds the bench with
 builds without ``--assert``                             ``--assert`` and runs every run, with a
                                                         failing case (50bb770), in CI and

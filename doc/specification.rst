@@ -647,5 +647,18 @@ of 60 ps at TT. A leaf net under the RAM mouths needed this in run r15, where
 nets between the driver and a twin on the same input instead: that passed
 ``clocks``, but each twin loaded the net above it and moved the driver, the
 net above two splits read 214.9 ps at TT, and the sequencer's registers below
-them lost setup and hold, because the ECO timed the new nets without their
-wires. The ECO no longer splits clock nets.
+them lost setup and hold, because the ECO judged its repair before the new
+nets were routed. The ECO no longer splits clock nets.
+
+The ECO routes every signal net again, clock nets among them, so its
+measurement holds for the block as first routed only. In run r17 one leaf net
+read 89.2 ps at SS before the ECO and, after the ECO's reroute, 84.8 ps at TT
+at five register clock pins: 104 µm of wire on M2 to M6 for pins within
+49 x 9 µm, the registers 22 to 31 µm from the driver and four delay buffers
+on its other side. A clock stage after the ECO (``flow/clock_eco.tcl``)
+therefore measures every pin of the tree at TT on the extracted parasitics of
+the ECO's result. The loads over 54 ps of a net go to a twin of its driver on
+the driver's own input, placed amid them; the driver and its other loads stay
+where they are, so only the moved loads change their arrival. A net whose
+loads are all over takes the next driver size. Only the changed nets are
+routed again, and the result is extracted and measured once more.

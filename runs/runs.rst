@@ -48,6 +48,11 @@ r16   9763e55, 4     route      −39.3     −517.3    −3.3 (FF)  0         �
 r16   9763e55, 4     ECO        −34.0     −151.9    −8.8 (FF)  0         0      −           r16_release_2_0 (routed)
 r16   9763e55, 4     ECO        +10.9     0         +10.0 (FF) −         4      −           r16_release_2_0 (repaired)
 r16   7a03b2b, 4     signoff    −33.4     −300.2    −39.6 (FF) 0         0      7,538.1     r16_release_2_0 (resumed)
+r17   b82f2e5, 4     tree       +1.1      0         +15.0      −         −      −           r17_release_2_0
+r17   b82f2e5, 4     route      −39.4     −355.3    −0.8 (FF)  0         −      −           r17_release_2_0
+r17   b82f2e5, 4     ECO        −20.8     −89.6     −13.4 (FF) 0         0      −           r17_release_2_0 (routed)
+r17   b82f2e5, 4     ECO        +10.2     0         +10.3 (FF) −         0      −           r17_release_2_0 (repaired)
+r17   b82f2e5, 4     signoff    +12.0     0         +6.4 (FF)  0         0      7,576.7     r17_release_2_0
 ====  =============  =========  ========  ========  =========  ========  =====  ==========  ====================
 
 The hold figures of the r13 rows are those of the FF corner after the clock
@@ -68,3 +73,7 @@ drivers that it had locked off the sites; the finish stage stopped there, so
 the run has no sign-off row.
 The resumed r16 row is the sign-off of the same build after the ECO and later
 stages ran again at 7a03b2b.
+The r17 rows give the clean run of b82f2e5 with the clock-tree and ECO changes
+of e3d2a3b. The repaired ECO row is the ECO's own estimate before its detailed
+route, with the changed nets on global routes. Its sign-off verdict was SIGNOFF
+FAIL on one clock net alone (``clocks``, 84.8 ps at TT).

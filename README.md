@@ -129,7 +129,7 @@ platform and the reduced kit and fails on any but the removed SLVT cells;
 | `make sim-assert` | Every bench run with the RTL's assertions built in (`--assert`), and `make sim-assert-bad` its failing case |
 | `make decode-equiv` | SAT proof that the reference ring's row decode equals its earlier signed form, and `make decode-equiv-bad` its failing case |
 | `make place` | Kit, synthesis, floorplan and placement under `build/flow` |
-| `make finish` | Scan chains, clock tree, routing, ECO and GDS |
+| `make finish` | Scan chains, clock tree, routing, ECO, the clock stage after it and GDS |
 | `make views` | The hand-off views under `build/views`, each read back by the tool that uses it |
 | `make notch-trial` | The abstract placed four ways in a trial chip with the notch filled (record r05) |
 | `make check-extras` | Scan shift, four-state reset, SLVT, clock-tree slew, clock-tree and electrical reports |
