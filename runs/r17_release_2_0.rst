@@ -127,3 +127,10 @@ it at 89.2 ps at SS on the block as first routed and gave it a BUFx16f, but
 then routed every net again: the net came out with 104 µm of wire (30 µm of
 M2, 43 of M3, 27 of M4, 3 of M5 and M6) for pins within 49 x 9 µm, and the
 registers' pins read 84.8 ps at TT against 29.2 ps at the driver.
+
+Cells by unit in the final netlist (``flow/flat_units.py`` on r17's
+``6_final.v``): 47,392 cells, of which the line rings hold 11,337 (current
+ring 3,902, reference ring 7,435) against 7,588 synthesized. Against release
+1.1's 18,336 in its final netlist that is a cut of 38.2%, under the 40% that
+r15 reached (10,985). The growth from synthesis to the final netlist was not
+broken down by cell kind. The synthesized cut stays 54.7%.

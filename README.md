@@ -28,19 +28,15 @@ it. The tables below give release 1.1's figures unless they name release
 2.0.
 
 Release 2.0 (section below) cuts the line rings by 40% to 55% by netlist
-and, by the sizing rule, keeps `SEARCH_X` = 4 at the same latency. Its third
-whole sign-off run, r15 (commit 06f3812), met setup and hold and missed the
-clock-slew limit at 10 clock pins (71.4 ps at TT) and the pin-slew limit at
-3 pins (328.5 ps at SS). The fourth, r16 (commit 9763e55), carries the
-clock-tree, register-output and ECO changes made for those misses. Its clean
-run stopped in the fill stage on four clock drivers that the ECO had left off
-the sites, and resumed from the ECO stage at 7a03b2b it gave SIGNOFF FAIL
-with `clocks` passed (45.0 ps at TT) and `slack`, `electrical` and `routing`
-failed (setup −33.4 ps and hold −39.6 ps in the sequencer, 5 pins over
-320 ps, one M4 spacing marker). `signoff/pending` lists the open items with
-their causes and attempts, and `runs/r15_release_2_0.rst` and
-`runs/r16_release_2_0.rst` record the runs. Release 1.1 therefore stays the
-signed-off release.
+and, by the sizing rule, keeps `SEARCH_X` = 4 at the same latency. Its fifth
+whole sign-off run, r17 (clean clone of commit b82f2e5, empty `build`), gave
+SIGNOFF FAIL with 26 checks passed and one failed: `clocks`, on five register
+clock pins of one leaf net at 84.8 ps at TT, which the ECO's reroute of every
+net had left long. Setup (+12.0 ps at SS), hold (+6.4 ps at FF), `electrical`
+and `routing` passed. Commit 004f03c adds a clock stage after the ECO that
+measures the tree again at TT and mends such a net. `signoff/pending` lists
+the open items with their causes and attempts, and `runs/r17_release_2_0.rst`
+records the run. Release 1.1 therefore stays the signed-off release.
 
 ## Targets and results
 
@@ -85,8 +81,8 @@ Known gaps: the routed skew was measured on two netlists of the same RTL
 is not known. The points that `doc/integration.rst` lists as not checked
 (section 10) and the surviving mutants that `doc/verification.rst` lists
 (section 3) stay open. Release 2.0 is not signed off; `signoff/pending`
-holds its open rows (setup, hold, pin slew, routing, clock-tree slew and
-register skew), and `doc/design_review.rst` (section 4.1) and the section
+holds its open rows (clock-pin slew at sign-off, the project's clock-tree
+slew check and register skew), and `doc/design_review.rst` (section 4.1) and the section
 below give their causes. `make signoff` at the head of the tree
 builds release 2.0, whose sign-off verdict with those rows listed is OPEN,
 not PASS. Sign-off's bench builds without Verilator's `--assert`, so the
@@ -154,66 +150,57 @@ and 5 came to 46,633 and 50,659 cells after placement, clock tree and hold
 repair (run r15), so release 2.0 is built at 4 (27 candidates, ±4 pixels),
 the setting of release 1.1; on the flow of run r13 the same rule had given 5.
 
-![Placed tms, release 2.0, run r15](runs/r15_layout.png)
+![Placed tms, release 2.0, run r17](runs/r17_layout.png)
 
-The picture is the final database of run r15, drawn by
+The picture is the final database of run r17, drawn by
 `flow/layout_picture.py` in the finish stage. The following table compares
 the two releases. Release 1.1's figures are those of run r12 and release
-2.0's those of run r15 (clean clone of commit 06f3812, empty `build`),
+2.0's those of run r17 (clean clone of commit b82f2e5, empty `build`),
 sign-off's unless the row names another source.
 
-| Figure | Release 1.1 (r12) | Release 2.0 (r15) |
+| Figure | Release 1.1 (r12) | Release 2.0 (r17) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 25 passed, `clocks` and `electrical` failed |
+| Sign-off verdict | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 26 passed, `clocks` failed |
 | Search range, candidates | ±4, 27 | ±4, 27 |
 | D (latency 3·L + D) | 40 | 40 (bench, every run; goal met) |
 | Cells synthesized | 49,439 | 40,282 |
-| Cells placed (final) | 52,790 | 46,336 |
-| Flat ring cells, synthesized / final (`flow/flat_units.py`) | 16,739 / 18,336 | 7,588 / 10,985 (−54.7% / −40.1%) |
-| Setup at SS | +10.3 ps | +18.2 ps |
-| Hold at FF | +9.9 ps | +7.6 ps |
-| Register skew at SS / FF (`tests/clock_tree_report.tcl`) | 41.2 / 26.0 ps | 94.1 / 80.7 ps |
-| Clock-pin slew at TT | 37.1 ps | 71.4 ps (10 pins over 60) |
-| Pins over the 320 ps slew limit | 0 | 3 (328.5 ps worst) |
-| Power at TT, workload | 72.2 mW | 70.9 mW |
+| Cells placed (final, `flow/flat_units.py`) | 52,790 | 47,392 |
+| Flat ring cells, synthesized / final (`flow/flat_units.py`) | 16,739 / 18,336 | 7,588 / 11,337 (−54.7% / −38.2%) |
+| Setup at SS | +10.3 ps | +12.0 ps |
+| Hold at FF | +9.9 ps | +6.4 ps |
+| Register skew at SS | 41.2 ps | 61.0 ps |
+| Clock latency at SS | 317 ps | 385 ps |
+| Clock-pin slew at TT | 37.1 ps | 84.8 ps (5 pins over 60, one leaf net) |
+| Pins over the 320 ps slew limit | 0 | 0 |
+| Power at TT, workload | 72.2 mW | 72.1 mW |
 | Utilization of the L-shaped core, placed (`make check-floorplan`) | 48.0% | 47.3% |
-| Wire length | 481 mm | 546 mm |
+| Wire length | 481 mm | 554 mm |
 | Static IR drop | 1.87% | 1.88% |
 | DRC, LVS | 0, pass | 0, pass |
 
-Release 2.0 is not signed off. Its first three whole runs were the clean run of
-c63976d (stopped at global route at −120.0 ps), r14 (setup −3.4 ps at SS
-and 9 clock pins at 108.8 ps) and r15. r15 met setup with +18.2 ps after the
-ECO's repair to a 10 ps margin, and misses four targets, each listed in
-`signoff/pending` with its cause:
+Release 2.0 is not signed off. Its whole runs so far:
 
-- `clocks`: 10 clock pins at up to 71.4 ps at TT, on one leaf net of 17
-  registers under the RAM wall, which the placement estimate put at 47.4 ps
-  at SS;
-- `electrical`: 3 pins over 320 ps at SS (328.5 ps at worst), on the output
-  net of one reference-ring word register at its RAM mouth;
-- the project's clock-tree slew check: 32 pin edges over 60 ps at TT, worst
-  148.1 ps, on a tree net whose driver stayed 150 µm from its loads;
-- register skew 94.1 ps at SS and 80.7 ps at FF against 60 and 45 ps, from
-  the registers behind that net.
+- the clean run of c63976d stopped at global route (−120.0 ps);
+- r14 missed setup by 3.4 ps at SS and had 9 clock pins at 108.8 ps;
+- r15 (06f3812) met setup and hold and missed `clocks` (10 pins at 71.4 ps
+  at TT, one leaf net under the RAM wall), `electrical` (3 pins at up to
+  328.5 ps), the project's clock-tree slew check and the skew target;
+- r16 (9763e55) stopped in the fill stage; resumed from the ECO stage at
+  7a03b2b it passed `clocks` (45.0 ps) and failed `slack`, `electrical` and
+  `routing`, because the ECO's clock splits lengthened the net above them and
+  moved the sequencer's registers apart;
+- r17 (b82f2e5) takes the sequencer's branch from a nearer tree net instead
+  of the one that ran 150 µm out and back, upsizes clock drivers in the ECO
+  without splitting, and times the ECO's changed nets on their global routes.
+  It reached −20.8 ps before the ECO (−34.0 in r16) and passed every check
+  but `clocks`: the ECO routes every net again, and one leaf net came out of
+  that with 104 µm of wire for pins within 49 x 9 µm (84.8 ps at TT on five
+  register clock pins). Its register skew, 61.0 ps at SS, is 1 ps over the
+  specification's target.
 
-The project's other checks of r15 passed, among them scan shift, four-state
-reset, SLVT, floorplan, kit, views readback, notch trial, `sim-assert` and
-`decode-equiv`. The release run was not started.
-
-Run r16 (clean clone of 9763e55) measures the clock tree afresh in each slew
-pass, balances it to the latest register, buffers register outputs with loads
-beyond 40 µm, and splits clock nets over 52 ps at SS in the ECO. It reached
-−39.3 ps at global route (−45.2 in r15), 28 pins over the slew limit before
-the ECO (221 in r15) and +10.9 ps on the ECO's own estimate, and stopped in
-the fill stage on four split clock drivers that the ECO had locked off the
-sites. Resumed from the ECO stage at 7a03b2b on the same build, it gave
-SIGNOFF FAIL: the ECO's clock splits lengthened the net above two of them
-(214.9 ps at TT) and moved the sequencer's registers apart, so setup
-(−33.4 ps) and hold (−39.6 ps at FF) failed there, and 5 pins over the slew
-limit and one routing marker were left. Records: `runs/r13_rings_and_range.rst`,
-`runs/r14_release_2_0.rst`, `runs/r15_release_2_0.rst` (five worst setup and
-hold paths among them) and `runs/r16_release_2_0.rst`.
+Records: `runs/r13_rings_and_range.rst`, `runs/r14_release_2_0.rst`,
+`runs/r15_release_2_0.rst` (five worst setup and hold paths among them),
+`runs/r16_release_2_0.rst` and `runs/r17_release_2_0.rst`.
 The hand-off views and the integration notes stay those of release 1.1.
 
 ## Release 1.1
