@@ -425,10 +425,13 @@ was moved to the same spot in every slew pass (r16)     nearest earlier net belo
                                                         closed
 One M4 corner spacing at a RAM read pin after the       Not seen again: ``routing`` passed in r17;
 ECO's reroute (r16 resumed)                             no change was made for it
-The ECO's full reroute left one leaf net at 84.8 ps at  Clock stage after the ECO (004f03c)
-TT on five register clock pins (r17)                    measures at TT on extracted parasitics and
-                                                        gives the slow loads a twin; result in run
-                                                        r17 resumed (record r17)
+The ECO's full reroute left one leaf net at 84.8 ps at  A stage after the ECO (004f03c) found the
+TT on five register clock pins (r17)                    net and twinned its registers, but its
+                                                        detailed route in a new session did not
+                                                        converge (655 M1 and M2 spacing
+                                                        violations, 638 after one iteration) and
+                                                        was withdrawn; open: measure and mend
+                                                        inside the ECO's session
 RTL assertions were run by no bench: sign-off's bench   ``make sim-assert`` builds the bench with
 builds without ``--assert``                             ``--assert`` and runs every run, with a
                                                         failing case (50bb770), in CI and

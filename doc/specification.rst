@@ -655,10 +655,11 @@ measurement holds for the block as first routed only. In run r17 one leaf net
 read 89.2 ps at SS before the ECO and, after the ECO's reroute, 84.8 ps at TT
 at five register clock pins: 104 µm of wire on M2 to M6 for pins within
 49 x 9 µm, the registers 22 to 31 µm from the driver and four delay buffers
-on its other side. A clock stage after the ECO (``flow/clock_eco.tcl``)
-therefore measures every pin of the tree at TT on the extracted parasitics of
-the ECO's result. The loads over 54 ps of a net go to a twin of its driver on
-the driver's own input, placed amid them; the driver and its other loads stay
-where they are, so only the moved loads change their arrival. A net whose
-loads are all over takes the next driver size. Only the changed nets are
-routed again, and the result is extracted and measured once more.
+on its other side. The flow has no step yet that measures the tree after the
+ECO's own routing. A separate stage that did so (commit 004f03c) found the
+net and gave its five registers a twin of the driver, but its incremental
+detailed route, in a session of its own on the ECO's saved database, met 655
+M1 and M2 spacing violations across the block that the ECO's session had not
+reported, and had cleared only 17 of them after one iteration; it was
+withdrawn. The measurement and the twin are to run inside the ECO's session,
+after its detailed route, where the router's state is that of the routing.

@@ -134,3 +134,30 @@ ring 3,902, reference ring 7,435) against 7,588 synthesized. Against release
 1.1's 18,336 in its final netlist that is a cut of 38.2%, under the 40% that
 r15 reached (10,985). The growth from synthesis to the final netlist was not
 broken down by cell kind. The synthesized cut stays 54.7%.
+
+Clock stage after the ECO (withdrawn)
+=====================================
+
+Commit 004f03c added a stage between the ECO and the fill
+(``flow/clock_eco.tcl``). It extracted the ECO's database in a session of
+its own, measured every pin of the tree at TT, and found the same single net
+at 84.8 ps, as sign-off had. It gave the net's five registers a twin of the
+driver (BUFx16f) on the driver's input, placed amid them, legalised the twin
+with every other cell locked, and routed the changed nets inside an
+incremental global route. Its ``make signoff`` on r17's build (the stages up
+to the ECO unchanged) was stopped in the detailed route: in that new session
+the router met 655 violations on the block (393 metal spacing on M1, 240 on
+M2, a few on M3 and M4) that the ECO's own session had not reported, and the
+first repair iteration left 638. The stage was withdrawn again, so the head
+of the tree builds the flow of r17. Neither the twin's effect on the slew nor
+its effect on timing was measured. The measurement and the mend are to run
+inside the ECO's session after its detailed route, where the router keeps its
+own state.
+
+Not checked
+===========
+
+The release run (sign-off did not pass). ``check-extras`` stopped at its
+clock-tree slew check, so the clock-tree and electrical reports of that step
+did not run, and the register skew at FF was not read. The five worst paths
+were not extracted for this run.

@@ -8,7 +8,7 @@ PYTHON_EXE ?= python3
 SHIFT_SDC  := constraints/tms_shift.sdc
 BACKEND    := $(SETUP) flow/corners.tcl
 
-.PHONY: stitch cts route finish eco clock-eco backend \
+.PHONY: stitch cts route finish eco backend \
         scan-shift scan-shift-bad reset-x reset-x-bad \
         check-slvt check-slvt-bad check-clock-slew check-clock-slew-bad clock-tree-report electrical-report \
         check-extras check-extras-bad
@@ -28,18 +28,13 @@ route: cts
 	@grep '^route:\|^detailed-route' $(FLOW_DIR)/5_route.rpt
 
 # The ECO repairs the routed block on its extracted parasitics, and finish
-# writes the final views from the database of the clock stage that follows it.
+# writes the final views from its database.
 eco: route
 	$(call stage,eco,flow/eco.tcl $(BACKEND) $(FUNC_SDC) $(FLOW_DIR)/5_route.odb,$(FLOW_DIR)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
 	@grep '^eco:' $(FLOW_DIR)/5_eco.rpt
 
-# Clock nets measured again after the ECO's routing, and mended where needed
-clock-eco: eco
-	$(call stage,clock-eco,flow/clock_eco.tcl $(BACKEND) $(FUNC_SDC) $(FLOW_DIR)/5_eco.odb,$(FLOW_DIR)/5_clock.odb,$(OPENROAD) flow/clock_eco.tcl)
-	@grep '^clock_eco:' $(FLOW_DIR)/5_clock.rpt
-
-finish: clock-eco
-	$(call stage,finish,flow/finish.tcl flow/stream_gds.py flow/layout_picture.py flow/layout_image.py $(SETUP) $(FLOW_DIR)/5_clock.odb,$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl)
+finish: eco
+	$(call stage,finish,flow/finish.tcl flow/stream_gds.py flow/layout_picture.py flow/layout_image.py $(SETUP) $(FLOW_DIR)/5_eco.odb,$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl)
 
 backend: finish
 

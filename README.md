@@ -33,8 +33,10 @@ whole sign-off run, r17 (clean clone of commit b82f2e5, empty `build`), gave
 SIGNOFF FAIL with 26 checks passed and one failed: `clocks`, on five register
 clock pins of one leaf net at 84.8 ps at TT, which the ECO's reroute of every
 net had left long. Setup (+12.0 ps at SS), hold (+6.4 ps at FF), `electrical`
-and `routing` passed. Commit 004f03c adds a clock stage after the ECO that
-measures the tree again at TT and mends such a net. `signoff/pending` lists
+and `routing` passed. A stage after the ECO that measured the tree again and
+gave that net's registers a twin (004f03c) was withdrawn, because its
+detailed route in a session of its own did not converge (record r17).
+`signoff/pending` lists
 the open items with their causes and attempts, and `runs/r17_release_2_0.rst`
 records the run. Release 1.1 therefore stays the signed-off release.
 
@@ -125,7 +127,7 @@ platform and the reduced kit and fails on any but the removed SLVT cells;
 | `make sim-assert` | Every bench run with the RTL's assertions built in (`--assert`), and `make sim-assert-bad` its failing case |
 | `make decode-equiv` | SAT proof that the reference ring's row decode equals its earlier signed form, and `make decode-equiv-bad` its failing case |
 | `make place` | Kit, synthesis, floorplan and placement under `build/flow` |
-| `make finish` | Scan chains, clock tree, routing, ECO, the clock stage after it and GDS |
+| `make finish` | Scan chains, clock tree, routing, ECO and GDS |
 | `make views` | The hand-off views under `build/views`, each read back by the tool that uses it |
 | `make notch-trial` | The abstract placed four ways in a trial chip with the notch filled (record r05) |
 | `make check-extras` | Scan shift, four-state reset, SLVT, clock-tree slew, clock-tree and electrical reports |
