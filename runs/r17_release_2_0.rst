@@ -23,7 +23,7 @@ Causes read on r16's build
 - The ECO's split of those nets hung twins on the input net and moved the
   driver, and the ECO judged its repair before the new nets were routed. A
   probe on r16's routed block inserted one buffer beside the driver of a net
-  with 33.1 fF of extracted wire: the ECO's worst setup slack went from −34.0
+  with 33.1 fF of extracted wire: the probe's worst setup slack went from −34.0
   to −11.6 ps, both without and with the global-route estimate set ahead of
   the extracted parasitics. With the estimate, the changed net read 21.2 fF
   of wire, so the global route puts about a third less wire on a changed net
@@ -47,8 +47,9 @@ Changes
   route.
 - ``signoff/pending`` was emptied for the run (b82f2e5).
 
-The trials of these changes ran on r16's placement and routed block at 4 and
-8 threads (figures at SS):
+The clock-tree trials ran on r16's scan database at 4 threads (r16 as run at
+8), up to global route; r17 at 8 threads repeated the committed row exactly.
+Figures at SS:
 
 ==========================================  ==============  ================  ==============  =============
 Trial                                       Nets over 50    Mean register     Tree stage      Global route
