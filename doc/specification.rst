@@ -221,11 +221,7 @@ the two-entry reference buffer, the ring write and the registered readiness.
 On the last line of a block row the search streams restart first and take
 ``SEARCH_X`` pops from ⌈(``SEARCH_X`` + 1)/3⌉ words read one every three
 cycles, so that line starts at most 3·⌈(``SEARCH_X`` + 1)/3⌉ + 8 cycles after
-the beat (14 at ``SEARCH_X`` = 4). A copy of the testbench with late
-reference lines on the workload case measured 12 to 14 cycles on those lines
-at ``SEARCH_X`` = 4 and 5, 15 to 17 at 6 to 8, and at most 4 on other lines
-(RTL of 1cf74c5; the mended RTL of 3cf7993 gave the same at 4). When a line
-may not start, the block
+the beat (14 at ``SEARCH_X`` = 4). When a line may not start, the block
 holds it in its input buffer, and ``s_axis_luma_tready`` falls once that buffer
 is full.
 

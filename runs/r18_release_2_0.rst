@@ -157,6 +157,17 @@ Not checked
   state``. That error was not looked into, and no second pass has repaired
   this block.
 
+Reference-start measurement
+===========================
+
+Beside the run, a copy of the bench with late reference lines on the
+workload case measured how soon a line held for its reference lines starts
+after the last beat of the last of them (specification, section 3.3): 12 to
+14 advanced cycles on the last line of a block row at ``SEARCH_X`` = 4 and 5,
+15 to 17 at 6 to 8, and at most 4 on other lines, on the RTL of 1cf74c5. The
+mended RTL of 3cf7993 gave the same at ``SEARCH_X`` = 4. The copy of the
+bench is not kept in the tree.
+
 Next
 ====
 
