@@ -31,12 +31,13 @@ foreach corner {slow fast} {
 # The SI paths keep their hold check in that mode.
 set_case_analysis 0 [get_ports scan_en]
 # The ECO's own routing moved hold by 6 ps in r04, where a margin of 25 ps
-# left 18.9 ps at sign-off.
-set hold_margin [setting HOLD_MARGIN_PS 10]
+# left 18.9 ps at sign-off, and by 8.5 ps in r18 (10.1 ps estimated, 1.6 ps
+# at FF at sign-off).
+set hold_margin [setting HOLD_MARGIN_PS 15]
 # Setup is repaired to a margin as well: in run r14 the ECO's own estimate
 # read +0.8 ps after its repair and sign-off's extraction of the same block
 # -3.4 ps at SS.
-set setup_margin [setting SETUP_MARGIN_PS 10]
+set setup_margin [setting SETUP_MARGIN_PS 20]
 
 proc slack_line {stage} {
     set line "eco: $stage"
@@ -137,14 +138,11 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50
 global_route -start_incremental
-# Nets that the repair makes or changes are timed on their global routes;
-# the rest keep their extracted parasitics, which are read over the estimate.
-# In run r16 the ECO read +10.9 ps after its repair and sign-off -33.4 ps, and
-# its new wire buffers read up to 379.8 ps of slew at sign-off against 320.
-# With the global-route estimate, a buffer inserted there legalises itself at
-# once, which needs the detailed placer's grid: insert_buffer stopped with a
-# signal in Opendp::pointOffMacro without it. detailed_placement on the
-# routed block moved no cell (trial on run r16's routed block).
+# The clock edits below are judged on the extracted parasitics, read over the
+# estimate. With the global-route estimate, a buffer inserted there legalises
+# itself at once, which needs the detailed placer's grid: insert_buffer
+# stopped with a signal in Opendp::pointOffMacro without it. detailed_placement
+# on the routed block moved no cell (trial on run r16's routed block).
 detailed_placement
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
@@ -229,6 +227,7 @@ set clock_twins 0
 set twin_index 0
 set clock_upsized 0
 set clock_left {}
+set twin_parents {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -251,7 +250,16 @@ foreach net [$block getNets] {
     }
     set master [[$driver getMaster] getName]
     set input [$driver findITerm A]
-    if {$slew - [pin_slew $driver_pin] > $eco_clock_wire && [llength $loads] >= 2
+    # Only a leaf net takes a twin: in run r18 a twin on a tree net
+    # (clknet_3_6_0_clk_regs) put 67.1 ps on the branch to the sequencer's
+    # registers, and that launch latency cost setup at sign-off.
+    set leaf 1
+    foreach iterm $loads {
+        if {[regexp {^(BUF|INV|ICG|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 0
+        }
+    }
+    if {$leaf && $slew - [pin_slew $driver_pin] > $eco_clock_wire && [llength $loads] >= 2
             && [string match BUF* $master] && $input ne "NULL" && [$input getNet] ne "NULL"} {
         set xs {}
         set ys {}
@@ -300,6 +308,22 @@ foreach net [$block getNets] {
             incr clock_twins
             puts [format "eco: clock net %s at %.1f ps, %.1f ps at its driver: %d of %d loads to twin %s" \
                 [$net getName] $slew [pin_slew $driver_pin] [llength $far] [llength $loads] [$twin getName]]
+            # The net above takes the twin's input pin and the wire to it: in
+            # run r18 a twin's input read 97.3 ps at TT at sign-off. Its
+            # driver takes the next size.
+            set parent [$input getNet]
+            foreach iterm [$parent getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set above [$iterm getInst]
+                set above_master [[$above getMaster] getName]
+                if {[dict exists $next_buffer $above_master] && [lsearch -exact $twin_parents [$above getName]] < 0} {
+                    $above swapMaster [[ord::get_db] findMaster [dict get $next_buffer $above_master]]
+                    lappend twin_parents [$above getName]
+                    puts [format "eco: twin input net %s: driver %s to %s" [$parent getName] [$above getName] [dict get $next_buffer $above_master]]
+                }
+            }
             continue
         }
     }
@@ -318,13 +342,23 @@ foreach net [$block getNets] {
 set line "eco: $clock_twins clock nets split by a twin, $clock_upsized clock drivers upsized over $eco_clock_slew ps at SS; left: [llength $clock_left] $clock_left"
 puts $line
 exec echo $line >> $report
-# Slews read after edits made through the database stay stale until the
-# constraints are read again (specification, section 7.1)
-if {$clock_twins > 0} {
-    read_constraints
-    set_propagated_clock [all_clocks]
-    set_case_analysis 0 [get_ports scan_en]
-}
+
+# Every net is timed on global routes from here on. The ECO routes the whole
+# block again, so the extracted wires read above are not the wires that it
+# builds, and the nets made or changed through the database have none. In run
+# r18 the repair read +10.1 ps at SS with the old extracted wires on the
+# unchanged nets and no wire on the twins' nets, and sign-off -54.5 ps on the
+# ECO's own routes. The changed nets are routed first, and the estimate is
+# made again with the constraints, whose slews go stale after edits made
+# through the database (specification, section 7.1).
+global_route -end_incremental
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_constraints
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+puts [slack_line "clock edits, on global routes"]
+exec echo [slack_line "clock edits, on global routes"] >> $report
 
 # Slew and capacitance, after the cloned gates of earlier repair
 # The repair skips a net held by case analysis, so scan_en is free while it
@@ -384,8 +418,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Timing and limits of the repaired block before its detailed route, on the
-# extracted parasitics and the changed nets' global routes
+# Timing and limits of the repaired block before its detailed route, on
+# global routes
 puts [slack_line "repaired, before detailed route"]
 exec echo [slack_line "repaired, before detailed route"] >> $report
 unset_case_analysis [get_ports scan_en]
@@ -418,8 +452,14 @@ if {[file exists $flow_dir/5_eco_drc.rpt]} {
 }
 set handle [open $report a]
 puts $handle "eco: [llength $touched] cells added or resized on [dict size $rerouted] nets, $violations detailed-route violations"
-puts $handle [slack_line "repaired, extracted parasitics with the changed nets from global routes"]
 close $handle
-exec cat $report >@ stdout
-
 save_stage 5_eco
+
+# The ECO's own routes, extracted in a session of their own as above, give
+# the block's timing as sign-off will read it
+exec env ECO_STEP=extract ECO_INPUT=5_eco openroad -no_init -exit -threads [setting NUM_THREADS 8] [info script] >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/5_eco.spef
+}
+exec echo [slack_line "after the ECO's detailed route, extracted"] >> $report
+exec cat $report >@ stdout

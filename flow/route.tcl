@@ -41,9 +41,28 @@ set handle [open $report w]
 puts $handle [slack_line "global route"]
 close $handle
 
-# Timing is judged here and repaired in the ECO stage on extracted parasitics.
-# Repair inside an incremental global route failed twice on this block with an
-# edge usage of 65535 (GRT-0228) when the incremental route was closed.
+# Repair on global routes
+# Global-route timing follows the routed block closely (run r18: -230.4 ps at
+# SS on global routes, -234.2 ps extracted after detailed route), while
+# placement's estimate missed the detours under the RAM pin channels. Setup is
+# therefore repaired here, to a margin, with the changed nets routed again
+# incrementally, so that detailed route starts from a block that meets setup
+# and the ECO is left with small repairs. The detailed placer's grid is needed
+# by the buffers that the repair inserts.
+global_route -start_incremental
+detailed_placement
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin [setting ROUTE_SETUP_MARGIN_PS 30] -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::slew_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/5_congestion_repaired.rpt
+estimate_parasitics -global_routing
+puts [slack_line "global route, repaired"]
+set handle [open $report a]
+puts $handle [slack_line "global route, repaired"]
+close $handle
 report_checks -path_delay max -scenes slow -group_path_count 5 >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 >> $report
 save_stage 5_grt

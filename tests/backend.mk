@@ -116,8 +116,13 @@ check-slvt-bad:
 	    echo "check-slvt-bad: an SLVT layout passed"; exit 1; fi
 	@echo "check-slvt-bad: both SLVT cases failed"
 
-check-clock-slew: $(FLOW_DIR)/6_final.odb
+# Parasitics of the final layout, extracted once for the checks and reports below
+$(TEST_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb tests/extract_final.tcl
 	@mkdir -p $(TEST_DIR)
+	SPEF=$@ $(OPENROAD) tests/extract_final.tcl > $(TEST_DIR)/extract_final.log 2>&1 \
+	    || { rm -f $@; tail -20 $(TEST_DIR)/extract_final.log; exit 1; }
+
+check-clock-slew: $(TEST_DIR)/6_final.spef
 	MODE=func MODE_SDC=$(FUNC_SDC) SPEF=$(TEST_DIR)/6_final.spef $(OPENROAD) tests/check_clock_slew.tcl > $(TEST_DIR)/clock_slew_func.log 2>&1 \
 	    || { grep 'clock_slew\|CLOCK SLEW\|Error' $(TEST_DIR)/clock_slew_func.log; exit 1; }
 	MODE=shift MODE_SDC=$(SHIFT_SDC) SPEF=$(TEST_DIR)/6_final.spef $(OPENROAD) tests/check_clock_slew.tcl > $(TEST_DIR)/clock_slew_shift.log 2>&1 \
@@ -134,16 +139,28 @@ check-clock-slew-bad: $(FLOW_DIR)/6_final.odb
 	@grep -q '^CLOCK SLEW FAIL' $(TEST_DIR)/clock_slew_bad.log || { tail -20 $(TEST_DIR)/clock_slew_bad.log; exit 1; }
 
 # Skew and insertion delay by clock gate at SS and FF, on the final parasitics
-clock-tree-report: check-clock-slew
+clock-tree-report: $(TEST_DIR)/6_final.spef
 	SPEF=$(TEST_DIR)/6_final.spef REPORT=$(TEST_DIR)/clock_tree.rpt $(OPENROAD) tests/clock_tree_report.tcl > $(TEST_DIR)/clock_tree.log 2>&1 \
 	    || { tail -20 $(TEST_DIR)/clock_tree.log; exit 1; }
 	@grep -A1 '^all registers\|^gate' $(TEST_DIR)/clock_tree.rpt | grep -v '^--'
 
 # The ten worst pins against the slew, capacitance and fanout limits
-electrical-report: check-clock-slew
+electrical-report: $(TEST_DIR)/6_final.spef
 	SPEF=$(TEST_DIR)/6_final.spef REPORT=$(TEST_DIR)/electrical.rpt $(OPENROAD) tests/electrical_report.tcl > $(TEST_DIR)/electrical.log 2>&1 \
 	    || { tail -20 $(TEST_DIR)/electrical.log; exit 1; }
 	@head -6 $(TEST_DIR)/electrical.rpt
 
-check-extras: scan-shift reset-x check-slvt check-clock-slew clock-tree-report electrical-report
+# Each check runs whatever the others gave; the last line counts them
+EXTRA_CHECKS := scan-shift reset-x check-slvt check-clock-slew clock-tree-report electrical-report
+check-extras:
+	@passed=0; failed=0; \
+	for step in $(EXTRA_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "PASS  $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$step"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "check-extras: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 check-extras-bad: scan-shift-bad reset-x-bad check-slvt-bad check-clock-slew-bad
