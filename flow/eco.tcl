@@ -30,14 +30,13 @@ foreach corner {slow fast} {
 # The repairs here are judged as sign-off judges them, with scan_en tied low.
 # The SI paths keep their hold check in that mode.
 set_case_analysis 0 [get_ports scan_en]
-# The ECO's own routing moved hold by 6 ps in r04, where a margin of 25 ps
-# left 18.9 ps at sign-off, and by 8.5 ps in r18 (10.1 ps estimated, 1.6 ps
-# at FF at sign-off).
-set hold_margin [setting HOLD_MARGIN_PS 15]
-# Setup is repaired to a margin as well: in run r14 the ECO's own estimate
-# read +0.8 ps after its repair and sign-off's extraction of the same block
-# -3.4 ps at SS.
-set setup_margin [setting SETUP_MARGIN_PS 20]
+# The repairs are judged on global routes, and the ECO's own detailed route
+# reads worse on extraction: in run r19 setup went from +20.2 ps to -16.6 ps
+# at SS and hold from +15.0 ps to +0.7 ps at FF, on the long nets of the band
+# under the RAM pin channels. The margins cover that, and every endpoint below
+# the setup margin is repaired.
+set hold_margin [setting HOLD_MARGIN_PS 30]
+set setup_margin [setting SETUP_MARGIN_PS 50]
 
 proc slack_line {stage} {
     set line "eco: $stage"
@@ -370,7 +369,7 @@ proc repair_electrical {} {
 }
 repair_electrical
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns [setting REPAIR_TNS_PERCENT 50]
+repair_timing -setup -setup_margin $setup_margin -repair_tns [setting REPAIR_TNS_PERCENT 100]
 repair_electrical
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
