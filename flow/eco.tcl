@@ -33,9 +33,11 @@ set_case_analysis 0 [get_ports scan_en]
 # The repairs are judged on global routes, and the ECO's own detailed route
 # reads worse on extraction: in run r19 setup went from +20.2 ps to -16.6 ps
 # at SS and hold from +15.0 ps to +0.7 ps at FF, on the long nets of the band
-# under the RAM pin channels. The margins cover that, and every endpoint below
-# the setup margin is repaired.
-set hold_margin [setting HOLD_MARGIN_PS 30]
+# under the RAM pin channels. The setup margin covers that, and every endpoint
+# below it is repaired. A hold margin of 30 ps put 4,557 endpoints below it
+# (57 at 15 ps) and its repair ran on for minutes without an end in r20's
+# first start, so hold is repaired to 20 ps.
+set hold_margin [setting HOLD_MARGIN_PS 20]
 set setup_margin [setting SETUP_MARGIN_PS 50]
 
 proc slack_line {stage} {
