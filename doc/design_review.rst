@@ -429,14 +429,31 @@ The ECO's full reroute left one leaf net at 84.8 ps at  The ECO gives a net whos
 TT on five register clock pins (r17); it had detoured   than 30 ps a twin amid its far loads
 around the band under the RAM pin channels              (62ea351): ``clocks`` passed at 49.4 ps in
                                                         r18, closed at sign-off
-The ECO's twin loads its driver's input net: one twin   Open: check each twin's input net and
-input read 97.3 ps at TT (r18, project's tree-slew      upsize its driver
-check)
-A clock gate with one load is skipped by the slew       Open: the ECO upsized it to ICGx3 (56.6 ps
-passes: 74.1 ps at SS after the tree stage (r18)        at SS on extraction)
-The mended RTL placed the sequencer more densely under  Open: −54.5 ps at SS on 37 endpoints at
-the RAM pin channels; its enable nets took twice their  sign-off; ``repair_timing`` on the global
-placement wire at global route (−230.4 ps, r18)         routes reached +11.9 ps apart from the flow
+The ECO's twin loads its driver's input net: one twin   Twins go on leaf nets only and a twin's
+input read 97.3 ps at TT (r18, project's tree-slew      input net has its driver upsized
+check)                                                  (fd56c10); r19 made no twin, closed for
+                                                        twins
+The ECO judges clock nets on the routed block and then  Open: the ECO does not judge clock nets
+routes every net again: a delay buffer's input read     again on its own routes
+91.9 ps at TT after its reroute (r19, project's tree-
+slew check)
+A clock gate with one load is skipped by the slew       Open: the ECO upsizes it to ICGx3 (56.6 ps
+passes: 74.1 ps at SS after the tree stage (r18)        at SS on extraction, r19)
+The mended RTL placed the sequencer more densely under  Setup is repaired on global routes before
+the RAM pin channels; its enable nets took twice their  detailed route (fd56c10): routed block
+placement wire at global route (−230.4 ps, r18)         −1.1 ps in r19 against −234.2 ps in r18
+The ECO timed its repair on old extracted wires for     Every net is timed on global routes after
+unchanged nets and on no wire for its twins' nets,      the clock edits, and the ECO extracts its
+though it routes every net again: +10.1 ps estimated,   own routes (fd56c10); its extracted line
+−54.5 ps at sign-off, through a twin on a tree net      gave sign-off's setup in r19 (−16.6 ps),
+that added 67.1 ps to a launch clock (r18)              closed for the estimate
+Global routes read 36.8 ps of setup and 14.3 ps of      Open: ECO margins 50 ps setup and 20 ps
+                                                        hold (5c7d00b), not yet through sign-off
+hold at FF better than the ECO's own detailed route
+(r19)
+check-extras stopped at its first failed check, so the  Each check runs and is counted (fd56c10);
+clock-tree and electrical reports did not run (r18)     both reports ran after a failed slew check
+                                                        in r19, closed
 RTL assertions were run by no bench: sign-off's bench   ``make sim-assert`` builds the bench with
 builds without ``--assert``                             ``--assert`` and runs every run, with a
                                                         failing case (50bb770), in CI and

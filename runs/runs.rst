@@ -60,6 +60,11 @@ r18   cf52046, 4     route      −230.4    −9,306    +4.6 (FF)   0         �
 r18   cf52046, 4     ECO        −234.2    −11,690   −3.2 (FF)   0         0      −           r18_release_2_0 (routed)
 r18   cf52046, 4     ECO        +10.1     0         +10.1 (FF)  −         0      −           r18_release_2_0 (repaired)
 r18   cf52046, 4     signoff    −54.5     −773.0    +1.6 (FF)   0         0      7,554.4     r18_release_2_0
+r19   fd56c10, 4     route      −230.4    −9,306    +4.6 (FF)   0         −      −           r19_release_2_0 (global route)
+r19   fd56c10, 4     route      +30.1     0         +3.8 (FF)   0         −      −           r19_release_2_0 (repaired)
+r19   fd56c10, 4     ECO        −1.1      −1.1      −3.2 (FF)   0         0      −           r19_release_2_0 (routed)
+r19   fd56c10, 4     ECO        +20.2     0         +15.0 (FF)  −         0      −           r19_release_2_0 (repaired)
+r19   fd56c10, 4     signoff    −16.6     −72.9     +0.9 (FF)   0         0      7,555.7     r19_release_2_0
 ====  =============  =========  ========  ========  ==========  ========  =====  ==========  ====================
 
 The hold figures of the r13 rows are those of the FF corner after the clock
@@ -89,3 +94,6 @@ route, which gave r17's figures again. The r18 rows give the clean run of
 cf52046, with the port mends in the RTL and the ECO's twin for wire-bound
 clock nets. Its sign-off verdict was SIGNOFF FAIL on setup alone (``slack``,
 −54.5 ps at SS on 37 endpoints).
+The r19 rows give the clean run of fd56c10, which repairs setup on global
+routes before detailed route and times the ECO's repair on global routes.
+Its first route row is global route before that repair, its second after it.

@@ -29,14 +29,14 @@ it. The tables below give release 1.1's figures unless they name release
 
 Release 2.0 (section below) cuts the line rings by 40% to 55% by netlist
 and, by the sizing rule, keeps `SEARCH_X` = 4 at the same latency. It also
-mends three port faults of release 1.1. Its sixth whole sign-off run, r18
-(clean clone of commit cf52046, empty `build`), gave SIGNOFF FAIL with 26
-checks passed and one failed: `slack`, −54.5 ps at SS on 37 endpoints from
-the sequencer's enable logic, which sits in the crowded band under the RAM pin
-channels. `clocks` passed (49.4 ps at TT), as did hold (+1.6 ps at FF),
-`electrical`, `routing`, `drc` and `lvs`. `signoff/pending` lists the open
-items with their causes and attempts, and `runs/r18_release_2_0.rst` records
-the run. Release 1.1 therefore stays the signed-off release.
+mends three port faults of release 1.1. Its seventh whole sign-off run, r19
+(clean clone of commit fd56c10, empty `build`), gave SIGNOFF FAIL with 26
+checks passed and one failed: `slack`, −16.6 ps at SS on 8 endpoints whose
+nets run under the RAM pin channels. Hold (+0.9 ps at FF), `clocks` (49.0 ps
+at TT), `electrical`, `routing`, `drc` and `lvs` passed. `signoff/pending`
+lists the open items with their causes and attempts, and
+`runs/r19_release_2_0.rst` records the run. Release 1.1 therefore stays the
+signed-off release.
 
 ## Targets and results
 
@@ -166,61 +166,37 @@ and 3.4; interface specification, sections 2.2, 4 and 6).
 ![Placed tms, release 2.0, run r18](runs/r18_layout.png)
 
 The picture is the final database of run r18, drawn by
-`flow/layout_picture.py` in the finish stage. The following table compares
-the two releases. Release 1.1's figures are those of run r12 and release
-2.0's those of run r18 (clean clone of commit cf52046, empty `build`),
-sign-off's unless the row names another source.
+`flow/layout_picture.py` in the finish stage; r19 has r18's placement and
+clock tree. The following table compares the two releases. Release 1.1's
+figures are those of run r12 and release 2.0's those of run r19 (clean clone
+of commit fd56c10, empty `build`), sign-off's unless the row names another
+source.
 
-| Figure | Release 1.1 (r12) | Release 2.0 (r18) |
+| Figure | Release 1.1 (r12) | Release 2.0 (r19) |
 |---|---|---|
 | Sign-off verdict | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 26 passed, `slack` failed |
 | Search range, candidates | ±4, 27 | ±4, 27 |
 | D (latency 3·L + D) | 40 | 40 (bench, every run; goal met) |
 | Cells synthesized | 49,439 | 40,433 |
-| Cells placed (final, `flow/flat_units.py`) | 52,790 | 47,267 |
-| Flat ring cells, final (`flow/flat_units.py`) | 18,336 | 11,671 (−36.3%) |
-| Setup at SS | +10.3 ps | −54.5 ps (37 endpoints) |
-| Hold at FF | +9.9 ps | +1.6 ps |
-| Register skew at SS | 41.2 ps | 75.6 ps |
+| Cells placed (final, `flow/flat_units.py`) | 52,790 | 47,271 |
+| Flat ring cells, final (`flow/flat_units.py`) | 18,336 | 11,660 (−36.4%) |
+| Setup at SS | +10.3 ps | −16.6 ps (8 endpoints) |
+| Hold at FF | +9.9 ps | +0.9 ps |
+| Register skew at SS | 41.2 ps | 70.7 ps |
 | Clock latency at SS | 317 ps | 370 ps |
-| Clock-pin slew at TT | 37.1 ps | 49.4 ps |
+| Clock-pin slew at TT | 37.1 ps | 49.0 ps |
 | Pins over the 320 ps slew limit | 0 | 0 |
 | Power at TT, workload | 72.2 mW | 71.0 mW |
 | Utilization of the L-shaped core, placed (`make check-floorplan`) | 48.0% | 47.4% |
-| Wire length | 481 mm | 595 mm |
+| Wire length | 481 mm | 589 mm |
 | Static IR drop | 1.87% | 1.88% |
 | DRC, LVS | 0, pass | 0, pass |
 
-Release 2.0 is not signed off. Its whole runs so far:
-
-- the clean run of c63976d stopped at global route (−120.0 ps);
-- r14 missed setup by 3.4 ps at SS and had 9 clock pins at 108.8 ps;
-- r15 (06f3812) met setup and hold and missed `clocks` (10 pins at 71.4 ps
-  at TT, one leaf net under the RAM wall), `electrical` (3 pins at up to
-  328.5 ps), the project's clock-tree slew check and the skew target;
-- r16 (9763e55) stopped in the fill stage; resumed from the ECO stage at
-  7a03b2b it passed `clocks` (45.0 ps) and failed `slack`, `electrical` and
-  `routing`, because the ECO's clock splits lengthened the net above them and
-  moved the sequencer's registers apart;
-- r17 (b82f2e5) takes the sequencer's branch from a nearer tree net instead
-  of the one that ran 150 µm out and back, upsizes clock drivers in the ECO
-  without splitting, and times the ECO's changed nets on their global routes.
-  It reached −20.8 ps before the ECO (−34.0 in r16) and passed every check
-  but `clocks`: the ECO routes every net again, and one leaf net came out of
-  that with 104 µm of wire for pins within 49 x 9 µm (84.8 ps at TT on five
-  register clock pins). Its register skew, 61.0 ps at SS, is 1 ps over the
-  specification's target;
-- r18 (cf52046) carries the port mends and gives such a clock net a twin in
-  the ECO where its wire, not its driver, is slow. `clocks` passed, but the
-  mended RTL placed the sequencer more densely under the RAM pin channels,
-  global route read −230.4 ps, and the ECO's reroute left −54.5 ps at SS;
-  the project's tree-slew check found one ECO twin's input at 97.3 ps at TT.
-
-Records: `runs/r13_rings_and_range.rst`, `runs/r14_release_2_0.rst`,
-`runs/r15_release_2_0.rst` (five worst setup and hold paths among them),
-`runs/r16_release_2_0.rst`, `runs/r17_release_2_0.rst` and `runs/r18_release_2_0.rst`.
-The hand-off views and the timing figures of the integration notes stay
-those of release 1.1; the notes' port rules are those of release 2.0's RTL.
+Release 2.0 is not signed off. `runs/runs.rst` lists its whole runs, r14 to
+r19, with their figures at each stage, and each has a record under `runs/`
+(`runs/r15_release_2_0.rst` gives five worst setup and hold paths). The
+hand-off views and the timing figures of the integration notes stay those of
+release 1.1; the notes' port rules are those of release 2.0's RTL.
 
 ## Release 1.1
 
