@@ -447,10 +447,10 @@ unchanged nets and on no wire for its twins' nets,      the clock edits, and the
 though it routes every net again: +10.1 ps estimated,   own routes (fd56c10); its extracted line
 −54.5 ps at sign-off, through a twin on a tree net      gave sign-off's setup in r19 (−16.6 ps),
 that added 67.1 ps to a launch clock (r18)              closed for the estimate
-Global routes read 36.8 ps of setup and 14.3 ps of      Open: ECO margins 50 ps setup and 20 ps
-                                                        hold (5c7d00b), not yet through sign-off
-hold at FF better than the ECO's own detailed route
-(r19)
+Global routes read 36.8 ps of setup and 14.3 ps of      Open: with margins of 50 and 20 ps
+hold at FF better than the ECO's own detailed route     (5c7d00b) the estimate read 55.9 ps better
+(r19)                                                   than sign-off, which gave −5.8 ps at SS
+                                                        and +5.2 ps at FF (r20)
 check-extras stopped at its first failed check, so the  Each check runs and is counted (fd56c10);
 clock-tree and electrical reports did not run (r18)     both reports ran after a failed slew check
                                                         in r19, closed

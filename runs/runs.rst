@@ -65,6 +65,8 @@ r19   fd56c10, 4     route      +30.1     0         +3.8 (FF)   0         −   
 r19   fd56c10, 4     ECO        −1.1      −1.1      −3.2 (FF)   0         0      −           r19_release_2_0 (routed)
 r19   fd56c10, 4     ECO        +20.2     0         +15.0 (FF)  −         0      −           r19_release_2_0 (repaired)
 r19   fd56c10, 4     signoff    −16.6     −72.9     +0.9 (FF)   0         0      7,555.7     r19_release_2_0
+r20   5c7d00b, 4     ECO        +50.1     0         +18.4 (FF)  −         0      −           r19_release_2_0 (repaired)
+r20   5c7d00b, 4     signoff    −5.8      −17.4     +5.2 (FF)   0         0      7,594.1     r19_release_2_0
 ====  =============  =========  ========  ========  ==========  ========  =====  ==========  ====================
 
 The hold figures of the r13 rows are those of the FF corner after the clock
@@ -97,3 +99,6 @@ clock nets. Its sign-off verdict was SIGNOFF FAIL on setup alone (``slack``,
 The r19 rows give the clean run of fd56c10, which repairs setup on global
 routes before detailed route and times the ECO's repair on global routes.
 Its first route row is global route before that repair, its second after it.
+The r20 rows give r19's build with the ECO and every later stage run again
+at 5c7d00b (ECO margins 50 ps setup and 20 ps hold); its stages before the
+ECO are r19's.

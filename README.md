@@ -29,14 +29,14 @@ it. The tables below give release 1.1's figures unless they name release
 
 Release 2.0 (section below) cuts the line rings by 40% to 55% by netlist
 and, by the sizing rule, keeps `SEARCH_X` = 4 at the same latency. It also
-mends three port faults of release 1.1. Its seventh whole sign-off run, r19
-(clean clone of commit fd56c10, empty `build`), gave SIGNOFF FAIL with 26
-checks passed and one failed: `slack`, −16.6 ps at SS on 8 endpoints whose
-nets run under the RAM pin channels. Hold (+0.9 ps at FF), `clocks` (49.0 ps
-at TT), `electrical`, `routing`, `drc` and `lvs` passed. `signoff/pending`
-lists the open items with their causes and attempts, and
-`runs/r19_release_2_0.rst` records the run. Release 1.1 therefore stays the
-signed-off release.
+mends three port faults of release 1.1. Its latest build, run r20 (commit
+5c7d00b: run r19's clean build of fd56c10 with the ECO and every later
+stage run again), gave SIGNOFF FAIL with 26 checks passed and one failed:
+`slack`, −5.8 ps at SS on 4 endpoints whose nets run under the RAM pin
+channels. Hold (+5.2 ps at FF), `clocks` (48.6 ps at TT), `electrical`,
+`routing`, `drc` and `lvs` passed. `signoff/pending` lists the open items
+with their causes and attempts, and `runs/r19_release_2_0.rst` records r19
+and r20. Release 1.1 therefore stays the signed-off release.
 
 ## Targets and results
 
@@ -163,37 +163,36 @@ packet at 0x3FF). The bench runs `resize` and `address` fail on release
 1.1's RTL and pass on release 2.0's (specification, sections 2.6
 and 3.4; interface specification, sections 2.2, 4 and 6).
 
-![Placed tms, release 2.0, run r18](runs/r18_layout.png)
+![Placed tms, release 2.0, run r20](runs/r20_layout.png)
 
-The picture is the final database of run r18, drawn by
-`flow/layout_picture.py` in the finish stage; r19 has r18's placement and
-clock tree. The following table compares the two releases. Release 1.1's
-figures are those of run r12 and release 2.0's those of run r19 (clean clone
-of commit fd56c10, empty `build`), sign-off's unless the row names another
-source.
+The picture is the final database of run r20, drawn by
+`flow/layout_picture.py` in the finish stage. The following table compares
+the two releases. Release 1.1's figures are those of run r12 and release
+2.0's those of run r20 (commit 5c7d00b, on r19's clean build of fd56c10 up
+to detailed route), sign-off's unless the row names another source.
 
-| Figure | Release 1.1 (r12) | Release 2.0 (r19) |
+| Figure | Release 1.1 (r12) | Release 2.0 (r20) |
 |---|---|---|
 | Sign-off verdict | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 26 passed, `slack` failed |
 | Search range, candidates | ±4, 27 | ±4, 27 |
 | D (latency 3·L + D) | 40 | 40 (bench, every run; goal met) |
 | Cells synthesized | 49,439 | 40,433 |
-| Cells placed (final, `flow/flat_units.py`) | 52,790 | 47,271 |
-| Flat ring cells, final (`flow/flat_units.py`) | 18,336 | 11,660 (−36.4%) |
-| Setup at SS | +10.3 ps | −16.6 ps (8 endpoints) |
-| Hold at FF | +9.9 ps | +0.9 ps |
-| Register skew at SS | 41.2 ps | 70.7 ps |
-| Clock latency at SS | 317 ps | 370 ps |
-| Clock-pin slew at TT | 37.1 ps | 49.0 ps |
+| Cells placed (final, `flow/flat_units.py`) | 52,790 | 47,649 |
+| Flat ring cells, final (`flow/flat_units.py`) | 18,336 | 11,776 (−35.8%) |
+| Setup at SS | +10.3 ps | −5.8 ps (4 endpoints) |
+| Hold at FF | +9.9 ps | +5.2 ps |
+| Register skew at SS | 41.2 ps | 65.6 ps |
+| Clock latency at SS | 317 ps | 372 ps |
+| Clock-pin slew at TT | 37.1 ps | 48.6 ps |
 | Pins over the 320 ps slew limit | 0 | 0 |
 | Power at TT, workload | 72.2 mW | 71.0 mW |
 | Utilization of the L-shaped core, placed (`make check-floorplan`) | 48.0% | 47.4% |
-| Wire length | 481 mm | 589 mm |
+| Wire length | 481 mm | 590 mm |
 | Static IR drop | 1.87% | 1.88% |
 | DRC, LVS | 0, pass | 0, pass |
 
 Release 2.0 is not signed off. `runs/runs.rst` lists its whole runs, r14 to
-r19, with their figures at each stage, and each has a record under `runs/`
+r20, with their figures at each stage, and each has a record under `runs/`
 (`runs/r15_release_2_0.rst` gives five worst setup and hold paths). The
 hand-off views and the timing figures of the integration notes stay those of
 release 1.1; the notes' port rules are those of release 2.0's RTL.
