@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage [setting FINISH_INPUT 5_eco]
+load_stage [setting FINISH_INPUT 5_touchup]
 set block [ord::get_db_block]
 
 # Fill every gap between cells, taps stay where they are

@@ -8,7 +8,7 @@ PYTHON_EXE ?= python3
 SHIFT_SDC  := constraints/tms_shift.sdc
 BACKEND    := $(SETUP) flow/corners.tcl
 
-.PHONY: stitch cts route finish eco backend \
+.PHONY: stitch cts route finish eco touchup backend \
         scan-shift scan-shift-bad reset-x reset-x-bad \
         check-slvt check-slvt-bad check-clock-slew check-clock-slew-bad clock-tree-report electrical-report \
         check-extras check-extras-bad
@@ -33,8 +33,14 @@ eco: route
 	$(call stage,eco,flow/eco.tcl $(BACKEND) $(FUNC_SDC) $(FLOW_DIR)/5_route.odb,$(FLOW_DIR)/5_eco.odb,$(OPENROAD) flow/eco.tcl)
 	@grep '^eco:' $(FLOW_DIR)/5_eco.rpt
 
-finish: eco
-	$(call stage,finish,flow/finish.tcl flow/stream_gds.py flow/layout_picture.py flow/layout_image.py $(SETUP) $(FLOW_DIR)/5_eco.odb,$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl)
+# The touch-up repairs the ECO's routed block on the ECO's extracted
+# parasitics and routes only the nets that it changes.
+touchup: eco
+	$(call stage,touchup,flow/touchup.tcl flow/eco.tcl $(BACKEND) $(FUNC_SDC) $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef,$(FLOW_DIR)/5_touchup.odb,$(OPENROAD) flow/touchup.tcl)
+	@grep '^touchup:' $(FLOW_DIR)/5_touchup.rpt | grep -v '^touchup: leaf '
+
+finish: touchup
+	$(call stage,finish,flow/finish.tcl flow/stream_gds.py flow/layout_picture.py flow/layout_image.py $(SETUP) $(FLOW_DIR)/5_touchup.odb,$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl)
 
 backend: finish
 

@@ -1,0 +1,466 @@
+# ==============================================================================
+# touchup.tcl : last repairs on the ECO's routed block, on its extracted
+# parasitics, with only the changed nets routed again
+# ==============================================================================
+# The ECO routes every net again, so it judges its repairs on global routes,
+# and its own routes read worse once extracted. This stage reads the ECO's
+# extracted parasitics, which the changed nets alone replace by their global
+# routes, and keeps the wires of every net that it does not change.
+
+source [file join [file dirname [info script]] corners.tcl]
+set input  [setting TOUCHUP_INPUT 5_eco]
+set output [setting TOUCHUP_OUTPUT 5_touchup]
+set spef   $flow_dir/$input.spef
+set report $flow_dir/$output.rpt
+set setup_margin [setting TOUCHUP_SETUP_MARGIN_PS 15]
+set hold_margin  [setting TOUCHUP_HOLD_MARGIN_PS 8]
+set clock_slew   [setting TOUCHUP_CLOCK_SLEW_PS 52]
+set repeater_slew [setting TOUCHUP_REPEATER_SLEW_PS 60]
+set threads      [setting NUM_THREADS 8]
+
+if {![file exists $spef]} {
+    error "touchup: no extracted parasitics $spef"
+}
+open_stage $input
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+
+proc slack_line {stage} {
+    set line "touchup: $stage"
+    foreach corner {slow fast} {
+        append line [format "  %s setup %.1f tns %.1f hold %.1f" $corner \
+            [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $corner min]}]]
+    }
+    return $line
+}
+proc note {line} {
+    puts $line
+    set handle [open $::report a]
+    puts $handle $line
+    close $handle
+}
+close [open $report w]
+
+# Global routes of the nets without wires only: the routed nets keep their
+# wires, and their wires count as used tracks. The detailed placer's grid is
+# needed by the buffers that the repairs insert.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+detailed_placement
+set moved 0
+foreach inst [$block getInsts] {
+    if {[lindex [dict get $before [$inst getName]] 1] ne [$inst getLocation]} {
+        incr moved
+    }
+}
+if {$moved} {
+    error "touchup: the detailed placer moved $moved cells of the routed block"
+}
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+set_case_analysis 0 [get_ports scan_en]
+note [slack_line "$input, extracted"]
+
+# Clock slew on the extracted wires, at SS
+set slow_scene [list [sta::find_scene slow]]
+proc pin_slew {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew 0.0
+    if {$pin eq ""} {
+        return $slew
+    }
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set slew [expr {max($slew, [$vertex slew_scenes_string $edge $::slow_scene max 0 3])}]
+        }
+    }
+    return $slew
+}
+
+# Ports that switch keep one buffer each (sign-off's electrical check)
+proc unbuffered_ports {block} {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] in {clk scan_en}} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            lappend ports [$bterm getName]
+        }
+    }
+    return $ports
+}
+set unbuffered [unbuffered_ports $block]
+if {[llength $unbuffered]} {
+    error "touchup: ports without a buffer in $input: $unbuffered"
+}
+
+# Clock nets whose far loads read over the bar take a repeater
+# A clock net whose loads read over TOUCHUP_REPEATER_SLEW_PS at SS gets a
+# repeater halfway between its driver and those loads, and those loads move
+# to the repeater. The bar is sign-off's 60 ps at TT, since the slew at SS
+# reads higher: on r20's ECO database a repeater at the bar of 52 ps also
+# went on a RAM's clock net and on a leaf net of 15 registers, and added up
+# to 5 ps of latency to the latest registers. In run r20 the far load of a tree net, 87 um from its
+# BUFx16f driver, read 96.1 ps at SS, 91.7 ps at TT and 89.9 ps at FF in the
+# project's clock-slew check: the slew there is the wire's, which a larger
+# driver does not mend.
+set repeaters 0
+set repeaters_left 0
+set repeater_cell [setting TOUCHUP_REPEATER_CELL BUFx12f_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+proc sta_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+set slow_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    set far {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[set slew [pin_slew $iterm]] > $repeater_slew} {
+            lappend far $iterm
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    if {$driver ne "NULL" && [llength $far]} {
+        lappend slow_nets [list $net $driver $far $worst]
+    }
+}
+foreach entry $slow_nets {
+    lassign $entry net driver far worst
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master]} {
+        note [format "touchup: clock net %s reads %.1f ps at SS, driven by %s, left" [$net getName] $worst $master]
+        incr repeaters_left
+        continue
+    }
+    set dbox [[$driver getInst] getBBox]
+    set x0 [expr {([$dbox xMin] + [$dbox xMax]) / 2.0}]
+    set y0 [expr {([$dbox yMin] + [$dbox yMax]) / 2.0}]
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach iterm $far {
+        set box [[$iterm getInst] getBBox]
+        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+        lappend pins [sta_pin $iterm]
+    }
+    set mx [expr {($x0 + $sx / [llength $far]) / 2.0 / $dbu}]
+    set my [expr {($y0 + $sy / [llength $far]) / 2.0 / $dbu}]
+    set name clkbuf_touchup_$repeaters
+    insert_buffer -buffer_cell $repeater_cell -load_pins $pins -location [list $mx $my] \
+        -buffer_name $name -net_name clknet_touchup_$repeaters
+    # insert_buffer may append a number to the names that it is given
+    set repeater NULL
+    foreach inst [$block getInsts] {
+        if {[string match $name* [$inst getName]]} {
+            set repeater $inst
+        }
+    }
+    if {$repeater eq "NULL"} {
+        error "touchup: repeater $name not found after insert_buffer"
+    }
+    set name [$repeater getName]
+    [[$repeater findITerm Y] getNet] setSigType CLOCK
+    note [format "touchup: clock net %s reads %.1f ps at SS at %d loads: repeater %s at (%.1f, %.1f)" \
+        [$net getName] $worst [llength $far] $name $mx $my]
+    incr repeaters
+}
+
+# Register clock arrival spread
+# Sign-off's register skew is the spread of the registers' clock latency at
+# SS. While the spread of clock arrival at SS on this timer exceeds
+# TOUCHUP_SKEW_PS, the leaf drivers of the latest registers take the next
+# size up and those of the earliest the next size down, one at a time; a
+# change is kept only where it moves its registers the right way without
+# passing the other end of the spread or the clock slew bar.
+set skew_target [setting TOUCHUP_SKEW_PS 62]
+set size_up {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+             BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+             ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
+             ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set size_down {}
+dict for {small large} $size_up {
+    dict set size_down $large $small
+}
+# Registers by leaf driver
+set leaf_regs {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict lappend leaf_regs [[$iterm getInst] getName] [sta::find_pin "[$inst getName]/CLK"]
+        }
+    }
+}
+proc leaf_span {driver} {
+    set lo 1e9
+    set hi -1e9
+    foreach pin [dict get $::leaf_regs $driver] {
+        set arrival [get_property $pin arrival_max_rise]
+        set lo [expr {min($lo, $arrival)}]
+        set hi [expr {max($hi, $arrival)}]
+    }
+    return [list $lo $hi]
+}
+proc spans {} {
+    set result {}
+    foreach driver [dict keys $::leaf_regs] {
+        dict set result $driver [leaf_span $driver]
+    }
+    return $result
+}
+proc spread {spans} {
+    set lo 1e9
+    set hi -1e9
+    dict for {driver span} $spans {
+        set lo [expr {min($lo, [lindex $span 0])}]
+        set hi [expr {max($hi, [lindex $span 1])}]
+    }
+    return [list $lo $hi]
+}
+proc net_slew_ok {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isOutputSignal] && [pin_slew $load] > $::clock_slew} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+set leaf_spans [spans]
+lassign [spread $leaf_spans] lo hi
+note [format "touchup: register clock arrival at SS %.1f to %.1f ps, spread %.1f ps on %d leaf drivers" \
+    $lo $hi [expr {$hi - $lo}] [dict size $leaf_regs]]
+set trims 0
+set tried {}
+for {set pass 0} {$pass < 8 && $hi - $lo > $skew_target} {incr pass} {
+    set changed 0
+    # Latest first
+    set late {}
+    dict for {driver span} $leaf_spans {
+        if {[lindex $span 1] > $lo + $skew_target} {
+            lappend late [list $driver [lindex $span 1]]
+        }
+    }
+    foreach pair [lsort -real -decreasing -index 1 $late] {
+        set driver [lindex $pair 0]
+        set inst [$block findInst $driver]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $size_up $master] || [dict exists $tried $driver,up,$master]} {
+            continue
+        }
+        dict set tried $driver,up,$master 1
+        lassign [dict get $leaf_spans $driver] before_lo before_hi
+        $inst swapMaster [[ord::get_db] findMaster [dict get $size_up $master]]
+        lassign [leaf_span $driver] after_lo after_hi
+        if {$after_hi < $before_hi - 0.5 && $after_lo > $lo - 0.5 && [net_slew_ok $inst]} {
+            dict set leaf_spans $driver [list $after_lo $after_hi]
+            incr trims
+            incr changed
+            note [format "touchup: leaf %s %s to %s: %.1f-%.1f to %.1f-%.1f ps" $driver $master \
+                [dict get $size_up $master] $before_lo $before_hi $after_lo $after_hi]
+        } else {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+    }
+    set leaf_spans [spans]
+    lassign [spread $leaf_spans] lo hi
+    # Earliest
+    set early {}
+    dict for {driver span} $leaf_spans {
+        if {[lindex $span 0] < $hi - $skew_target} {
+            lappend early [list $driver [lindex $span 0]]
+        }
+    }
+    foreach pair [lsort -real -increasing -index 1 $early] {
+        set driver [lindex $pair 0]
+        set inst [$block findInst $driver]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $size_down $master] || [dict exists $tried $driver,down,$master]} {
+            continue
+        }
+        dict set tried $driver,down,$master 1
+        lassign [dict get $leaf_spans $driver] before_lo before_hi
+        $inst swapMaster [[ord::get_db] findMaster [dict get $size_down $master]]
+        lassign [leaf_span $driver] after_lo after_hi
+        if {$after_lo > $before_lo + 0.5 && $after_hi < $hi + 0.5 && [net_slew_ok $inst]} {
+            dict set leaf_spans $driver [list $after_lo $after_hi]
+            incr trims
+            incr changed
+            note [format "touchup: leaf %s %s to %s: %.1f-%.1f to %.1f-%.1f ps" $driver $master \
+                [dict get $size_down $master] $before_lo $before_hi $after_lo $after_hi]
+        } else {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+    }
+    set leaf_spans [spans]
+    lassign [spread $leaf_spans] lo hi
+    if {!$changed} {
+        break
+    }
+}
+note [format "touchup: %d leaf drivers resized; register clock arrival at SS %.1f to %.1f ps, spread %.1f ps" \
+    $trims $lo $hi [expr {$hi - $lo}]]
+note [slack_line "clock edits, changed nets on global routes"]
+
+# Repairs: setup to its margin with every endpoint below it, then hold where
+# it is below its margin. Buffers are not removed, so the port buffers stay.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+unset_dont_use {HB*}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+set_dont_use $dont_use_cells
+# repair_design is left out: it builds a tree from the global routes of every
+# net, and a routed net has none (RSZ-0074 on the first trial). Slew and
+# capacitance are counted here and judged by sign-off.
+set limits $flow_dir/${output}_limits.rpt
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators > $limits
+set_case_analysis 0 [get_ports scan_en]
+set handle [open $limits r]
+note "touchup: [regexp -all {VIOLATED} [read $handle]] pin limits broken after the repairs, listed in $limits"
+close $handle
+set unbuffered [unbuffered_ports $block]
+if {[llength $unbuffered]} {
+    error "touchup: ports without a buffer after the repairs: $unbuffered"
+}
+
+# Only new and resized cells move: the rest is locked while they are legalised
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+            || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+            || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+        lappend touched $inst
+    } elseif {![$inst isFixed]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement -max_displacement {100 100}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+}
+note [slack_line "repaired, changed nets on global routes"]
+
+# The nets of the touched cells lose their wires and are routed again; every
+# other net keeps its wires
+set rerouted {}
+foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set rerouted [$net getName] $net
+        }
+    }
+}
+dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $flow_dir/${output}_congestion.rpt
+
+# Detailed route of the changed nets around the kept wires
+# On the first trial, the router stopped in its third pass with DRT-1231 (a
+# pin without access point) on scan pins of two registers that the touch-up
+# had not changed, after it had computed access points for the changed
+# cells only. Access points are therefore computed again for every cell
+# first, and a net whose pin the router names in DRT-1231 loses its wires
+# and is routed again with the changed nets, at most twice. The router's
+# messages are read from this stage's log.
+set drc_report $flow_dir/${output}_drc.rpt
+set log [setting TOUCHUP_LOG $flow_dir/logs/touchup.log]
+pin_access
+for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+        break
+    }
+    if {![string match *DRT-1231* $message] || $attempt >= 2 || ![file exists $log]} {
+        error "touchup: detailed route stopped: $message"
+    }
+    set handle [open $log r]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            error "touchup: DRT-1231 names $pin, which is not in the block"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+    if {![dict size $nets]} {
+        error "touchup: detailed route stopped with DRT-1231 on no pin found in $log"
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set rerouted $name $net
+    }
+    note "touchup: detailed route stopped with DRT-1231; [dict size $nets] nets lose their wires: [dict keys $nets]"
+}
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $drc_report -verbose 1
+    incr antenna_rounds
+}
+if {![design_is_routed]} {
+    write_db $flow_dir/${output}_failed.odb
+    error "touchup: nets left unrouted, database in $flow_dir/${output}_failed.odb"
+}
+set violations 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report r]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+}
+note "touchup: [llength $touched] cells added, resized or moved, $repeaters clock repeaters ($repeaters_left left), [dict size $rerouted] nets routed again, $violations detailed-route violations, $antenna_rounds antenna rounds"
+save_stage $output
+
+# The block as routed, extracted in a session of its own as in the ECO
+exec env ECO_STEP=extract ECO_INPUT=$output openroad -no_init -exit -threads $threads \
+    [file join [file dirname [info script]] eco.tcl] >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/$output.spef
+}
+note [slack_line "after its detailed route, extracted"]
