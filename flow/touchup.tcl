@@ -2,10 +2,11 @@
 # touchup.tcl : last repairs on the ECO's routed block, on its extracted
 # parasitics, with only the changed nets routed again
 # ==============================================================================
-# The ECO routes every net again, so it judges its repairs on global routes,
-# and its own routes read worse once extracted. This stage reads the ECO's
-# extracted parasitics, which the changed nets alone replace by their global
-# routes, and keeps the wires of every net that it does not change.
+# The ECO routes every net again from fresh global routes, so it judges its
+# repairs on global routes, and its own routes read worse once extracted.
+# This stage reads the ECO's extracted parasitics, which the changed nets
+# alone replace by their global routes, and routes the block again along the
+# global routes of the ECO for every net that it does not change.
 
 source [file join [file dirname [info script]] corners.tcl]
 set input  [setting TOUCHUP_INPUT 5_eco]
@@ -46,7 +47,7 @@ proc note {line} {
 close [open $report w]
 
 # Global routes of the nets without wires only: the routed nets keep their
-# wires, and their wires count as used tracks. The detailed placer's grid is
+# wires and the global routes that they were routed along. The detailed placer's grid is
 # needed by the buffers that the repairs insert.
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -376,68 +377,33 @@ foreach inst [$block getInsts] {
 }
 note [slack_line "repaired, changed nets on global routes"]
 
-# The nets of the touched cells lose their wires and are routed again; every
-# other net keeps its wires
+# Detailed route along the kept global routes
+# The changed nets take new global routes; every other net keeps the global
+# route that the ECO's detailed route followed. A detailed route that kept
+# the unchanged nets' wires stopped in its third pass with DRT-1231 (a pin
+# without access point) at the same scan pins of two registers that the
+# touch-up had neither changed nor moved, in two trials on r20's ECO
+# database, the second with access points computed again for every cell
+# first; a third attempt with those pins' nets unrouted was not completed.
+# Every signal wire is therefore dropped and the block routed again along
+# its global routes, as the ECO routes it.
 set rerouted {}
 foreach inst $touched {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set rerouted [$net getName] $net
+            dict set rerouted [$net getName] 1
         }
-    }
-}
-dict for {name net} $rerouted {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental -congestion_report_file $flow_dir/${output}_congestion.rpt
-
-# Detailed route of the changed nets around the kept wires
-# On the first trial, the router stopped in its third pass with DRT-1231 (a
-# pin without access point) on scan pins of two registers that the touch-up
-# had not changed, after it had computed access points for the changed
-# cells only. Access points are therefore computed again for every cell
-# first, and a net whose pin the router names in DRT-1231 loses its wires
-# and is routed again with the changed nets, at most twice. The router's
-# messages are read from this stage's log.
-set drc_report $flow_dir/${output}_drc.rpt
-set log [setting TOUCHUP_LOG $flow_dir/logs/touchup.log]
-pin_access
-for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-        break
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
-    if {![string match *DRT-1231* $message] || $attempt >= 2 || ![file exists $log]} {
-        error "touchup: detailed route stopped: $message"
-    }
-    set handle [open $log r]
-    set text [read $handle]
-    close $handle
-    set nets {}
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-            error "touchup: DRT-1231 names $pin, which is not in the block"
-        }
-        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            dict set nets [[$iterm getNet] getName] [$iterm getNet]
-        }
-    }
-    if {![dict size $nets]} {
-        error "touchup: detailed route stopped with DRT-1231 on no pin found in $log"
-    }
-    dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        dict set rerouted $name $net
-    }
-    note "touchup: detailed route stopped with DRT-1231; [dict size $nets] nets lose their wires: [dict keys $nets]"
 }
+set drc_report $flow_dir/${output}_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
     repair_antennas
@@ -454,7 +420,7 @@ if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
 }
-note "touchup: [llength $touched] cells added, resized or moved, $repeaters clock repeaters ($repeaters_left left), [dict size $rerouted] nets routed again, $violations detailed-route violations, $antenna_rounds antenna rounds"
+note "touchup: [llength $touched] cells added, resized or moved, $repeaters clock repeaters ($repeaters_left left), [dict size $rerouted] nets changed, every net routed again, $violations detailed-route violations, $antenna_rounds antenna rounds"
 save_stage $output
 
 # The block as routed, extracted in a session of its own as in the ECO
