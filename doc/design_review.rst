@@ -398,7 +398,9 @@ Register skew 94.1 ps at SS, 80.7 ps at FF (r15)        Balance to the latest re
                                                         441.4 to 477.7 ps at SS on the placement
                                                         estimate in r16; 102.9 ps at SS after
                                                         the ECO's splits (r16 resumed); 61.0 ps
-                                                        at SS in r17, open
+                                                        at SS in r17; 65.6 ps in r20; 61.9 ps
+                                                        in r21 after the touch-up's leaf sizes
+                                                        (9beae6b), open
 Three pins over the 320 ps slew limit, 328.5 ps (r15)   Buffer beside each register output with a
                                                         load beyond 40 µm (865a677): 28 pins over
                                                         before the ECO in r16 against 221 in r15;
@@ -433,10 +435,10 @@ The ECO's twin loads its driver's input net: one twin   Twins go on leaf nets on
 input read 97.3 ps at TT (r18, project's tree-slew      input net has its driver upsized
 check)                                                  (fd56c10); r19 made no twin, closed for
                                                         twins
-The ECO judges clock nets on the routed block and then  Open: the ECO does not judge clock nets
-routes every net again: a delay buffer's input read     again on its own routes
-91.9 ps at TT after its reroute (r19, project's tree-
-slew check)
+The ECO judges clock nets on the routed block and then  The touch-up judges the tree on the ECO's
+routes every net again: a delay buffer's input read     extraction and puts a repeater on a net
+91.9 ps at TT after its reroute (r19, project's tree-   over 60 ps at SS (9beae6b): tree slew
+slew check)                                             57.4 ps worst at TT in r21, closed
 A clock gate with one load is skipped by the slew       Open: the ECO upsizes it to ICGx3 (56.6 ps
 passes: 74.1 ps at SS after the tree stage (r18)        at SS on extraction, r19)
 The mended RTL placed the sequencer more densely under  Setup is repaired on global routes before
@@ -447,10 +449,16 @@ unchanged nets and on no wire for its twins' nets,      the clock edits, and the
 though it routes every net again: +10.1 ps estimated,   own routes (fd56c10); its extracted line
 −54.5 ps at sign-off, through a twin on a tree net      gave sign-off's setup in r19 (−16.6 ps),
 that added 67.1 ps to a launch clock (r18)              closed for the estimate
-Global routes read 36.8 ps of setup and 14.3 ps of      Open: with margins of 50 and 20 ps
-hold at FF better than the ECO's own detailed route     (5c7d00b) the estimate read 55.9 ps better
-(r19)                                                   than sign-off, which gave −5.8 ps at SS
-                                                        and +5.2 ps at FF (r20)
+Global routes read 36.8 ps of setup and 14.3 ps of      The touch-up repairs on the ECO's
+hold at FF better than the ECO's own detailed route     extraction, the changed nets on global
+(r19); 55.9 ps of setup with margins of 50 and 20 ps    routes, and routes every net along the
+(5c7d00b), and sign-off gave −5.8 ps at SS (r20)        kept global routes (9beae6b): +25.9 ps
+                                                        estimated, +27.3 ps extracted and at
+                                                        sign-off in r21, closed
+A detailed route that kept the unchanged nets' wires    Every net routed again along the kept
+stopped with DRT-1231 at two scan pins of registers     global routes (9beae6b): 0 violations in
+that the touch-up had neither changed nor moved (r21,   r21; the router's cause was not found,
+first start at d5a8545)                                 closed for the flow
 check-extras stopped at its first failed check, so the  Each check runs and is counted (fd56c10);
 clock-tree and electrical reports did not run (r18)     both reports ran after a failed slew check
                                                         in r19, closed

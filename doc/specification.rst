@@ -677,15 +677,19 @@ clock net over the bar in that run had at most 24.4 ps from its wire, and its
 upsized driver met the limit.
 
 The ECO routes every signal net again, clock nets among them, so its
-measurement holds for the block as first routed only. In run r17 one leaf net
-read 89.2 ps at SS before the ECO and, after the ECO's reroute, 84.8 ps at TT
-at five register clock pins: 104 µm of wire on M2 to M6 for pins within
-49 x 9 µm, the registers 22 to 31 µm from the driver and four delay buffers
-on its other side. The flow has no step yet that measures the tree after the
-ECO's own routing. A separate stage that did so (commit 004f03c) found the
-net and gave its five registers a twin of the driver, but its incremental
-detailed route, in a session of its own on the ECO's saved database, met 655
-M1 and M2 spacing violations across the block that the ECO's session had not
-reported, and had cleared only 17 of them after one iteration; it was
-withdrawn. The measurement and the twin are to run inside the ECO's session,
-after its detailed route, where the router's state is that of the routing.
+measurement holds for the block as first routed only. The touch-up stage
+after it (``flow/touchup.tcl``) measures the tree again on the ECO's own
+extracted parasitics. A clock net whose loads read over 60 ps at SS takes a
+repeater halfway between its driver and those loads, and those loads move to
+it: such a net is wire-bound, and a larger driver does not mend it. While the
+spread of register clock arrival at SS exceeds 62 ps on the flow's timer,
+the stage then sizes leaf drivers one at a time, the latest registers' up
+and the earliest registers' down, and keeps a change only where its
+registers move the right way without passing the other end of the spread or
+the 52 ps bar. The flow's timer reads the registers' latency on OpenROAD's
+extraction, which ranks the latest registers otherwise than sign-off does, so
+the stage narrows sign-off's skew without holding it to 60 ps. The stage
+then repairs setup and hold on the same parasitics, with the changed nets on
+global routes, and routes every net again: the changed nets take new global
+routes, and every other net keeps the global route along which the ECO
+routed it.

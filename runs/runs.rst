@@ -67,6 +67,9 @@ r19   fd56c10, 4     ECO        +20.2     0         +15.0 (FF)  −         0   
 r19   fd56c10, 4     signoff    −16.6     −72.9     +0.9 (FF)   0         0      7,555.7     r19_release_2_0
 r20   5c7d00b, 4     ECO        +50.1     0         +18.4 (FF)  −         0      −           r19_release_2_0 (repaired)
 r20   5c7d00b, 4     signoff    −5.8      −17.4     +5.2 (FF)   0         0      7,594.1     r19_release_2_0
+r21   9beae6b, 4     touch-up   +25.9     0         +8.3 (FF)   −         −      −           r21_release_2_0 (repaired)
+r21   9beae6b, 4     touch-up   +27.3     0         +7.7 (FF)   −         0      −           r21_release_2_0 (routed)
+r21   bedc6ef, 4     signoff    +27.3     0         +4.2 (FF)   0         0      7,596.7     r21_release_2_0
 ====  =============  =========  ========  ========  ==========  ========  =====  ==========  ====================
 
 The hold figures of the r13 rows are those of the FF corner after the clock
@@ -102,3 +105,9 @@ Its first route row is global route before that repair, its second after it.
 The r20 rows give r19's build with the ECO and every later stage run again
 at 5c7d00b (ECO margins 50 ps setup and 20 ps hold); its stages before the
 ECO are r19's.
+The r21 rows give r20's build with the touch-up stage of 9beae6b and every
+later stage run; its stages up to the ECO are r19's and r20's. The repaired
+touch-up row is its estimate with the changed nets on global routes and the
+others on the ECO's extraction, the routed row its own extraction after its
+detailed route, and the sign-off row the judgement of the same build at
+bedc6ef, which changes only the pending list.

@@ -15,28 +15,30 @@ the RAMs in their orientations, the pins by side and the empty notch. It is
 drawn from the final database by `flow/layout_picture.py`; run r12 gave the
 same final database.
 
-**Status: release 1.1 is the signed-off release; release 2.0 is in closure.**
-Release 1.1 is commit 05b1ec2. Run r12, one whole `make signoff` from a clean
-checkout of commit 908c5de with an empty `build`, gave SIGNOFF PASS at `tms`
-with 27 checks passed and none failed, and `signoff run signoff/tms.toml
---release` on the same build gave SIGNOFF PASS with 28 checks passed,
-`record` among them. The project's own checks in the same `make signoff`
-passed (9 steps passed, 0 failed). The design files of 908c5de are those of
-release 1.1, and r12 gave the same netlist and databases as run r11 (record
-`runs/r12_clean_run.rst`). `git checkout 05b1ec2 && make signoff` rebuilds
-it. The tables below give release 1.1's figures unless they name release
-2.0.
+**Status: release 1.1 is the released version; release 2.0 passes
+sign-off with one target of the specification open.** Release 1.1 is commit
+05b1ec2. Run r12, one whole `make signoff` from a clean checkout of commit
+908c5de with an empty `build`, gave SIGNOFF PASS at `tms` with 27 checks
+passed and none failed, and `signoff run signoff/tms.toml --release` on the
+same build gave SIGNOFF PASS with 28 checks passed, `record` among them. The
+project's own checks in the same `make signoff` passed (9 steps passed, 0
+failed). The design files of 908c5de are those of release 1.1, and r12 gave
+the same netlist and databases as run r11 (record `runs/r12_clean_run.rst`).
+`git checkout 05b1ec2 && make signoff` rebuilds it. The tables below give
+release 1.1's figures unless they name release 2.0.
 
 Release 2.0 (section below) cuts the line rings by 40% to 55% by netlist
 and, by the sizing rule, keeps `SEARCH_X` = 4 at the same latency. It also
-mends three port faults of release 1.1. Its latest build, run r20 (commit
-5c7d00b: run r19's clean build of fd56c10 with the ECO and every later
-stage run again), gave SIGNOFF FAIL with 26 checks passed and one failed:
-`slack`, −5.8 ps at SS on 4 endpoints whose nets run under the RAM pin
-channels. Hold (+5.2 ps at FF), `clocks` (48.6 ps at TT), `electrical`,
-`routing`, `drc` and `lvs` passed. `signoff/pending` lists the open items
-with their causes and attempts, and `runs/r19_release_2_0.rst` records r19
-and r20. Release 1.1 therefore stays the signed-off release.
+mends three port faults of release 1.1. Its latest build, run r21 (run r20's
+build with the touch-up stage of commit 9beae6b and every later stage run,
+judged at commit bedc6ef), gave SIGNOFF PASS with 27 checks passed and none
+failed: setup +27.3 ps at SS, hold +4.2 ps at FF, and the project's own
+checks in the same `make signoff` passed (15 steps passed, 0 failed, the
+clock-tree slew check among them at 57.4 ps at TT). Register skew is 61.9 ps
+at SS against the specification's 60 ps (section 7.1), the one row of
+`signoff/pending`, so release 2.0 is not released: the release run (`signoff
+run --release`), the five worst paths and the timing figures of the
+integration notes wait for it. `runs/r21_release_2_0.rst` records r21.
 
 ## Targets and results
 
@@ -80,12 +82,10 @@ Known gaps: the routed skew was measured on two netlists of the same RTL
 `runs/r12_clean_run.rst`), so its spread over other netlists and placements
 is not known. The points that `doc/integration.rst` lists as not checked
 (section 10) and the surviving mutants that `doc/verification.rst` lists
-(section 3) stay open. Release 2.0 is not signed off; `signoff/pending`
-holds its open rows (setup at SS, the project's clock-tree slew check and
-register skew), and `doc/design_review.rst` (section 4.1) and the section
-below give their causes. `make signoff` at the head of the tree
-builds release 2.0, whose sign-off verdict with those rows listed is OPEN,
-not PASS. Sign-off's bench builds without Verilator's `--assert`, so the
+(section 3) stay open. Release 2.0 is not released; `signoff/pending` holds
+its open row (register skew at SS), and `doc/design_review.rst` (section
+4.1) and the section below give its cause. `make signoff` at the head of the
+tree builds release 2.0. Sign-off's bench builds without Verilator's `--assert`, so the
 RTL's assertions run only in the project's `make sim-assert`.
 
 ## Repository
@@ -126,7 +126,7 @@ platform and the reduced kit and fails on any but the removed SLVT cells;
 | `make flush-end` | Timing bench of its own: every pixel at 3·L + 40 across a frame of another width that starts as the flush ends, and `make flush-end-bad` its failing case |
 | `make decode-equiv` | SAT proof that the reference ring's row decode equals its earlier signed form, and `make decode-equiv-bad` its failing case |
 | `make place` | Kit, synthesis, floorplan and placement under `build/flow` |
-| `make finish` | Scan chains, clock tree, routing, ECO and GDS |
+| `make finish` | Scan chains, clock tree, routing, ECO, touch-up and GDS |
 | `make views` | The hand-off views under `build/views`, each read back by the tool that uses it |
 | `make notch-trial` | The abstract placed four ways in a trial chip with the notch filled (record r05) |
 | `make check-extras` | Scan shift, four-state reset, SLVT, clock-tree slew, clock-tree and electrical reports |
@@ -163,36 +163,37 @@ packet at 0x3FF). The bench runs `resize` and `address` fail on release
 1.1's RTL and pass on release 2.0's (specification, sections 2.6
 and 3.4; interface specification, sections 2.2, 4 and 6).
 
-![Placed tms, release 2.0, run r20](runs/r20_layout.png)
+![Placed tms, release 2.0, run r21](runs/r21_layout.png)
 
-The picture is the final database of run r20, drawn by
+The picture is the final database of run r21, drawn by
 `flow/layout_picture.py` in the finish stage. The following table compares
 the two releases. Release 1.1's figures are those of run r12 and release
-2.0's those of run r20 (commit 5c7d00b, on r19's clean build of fd56c10 up
-to detailed route), sign-off's unless the row names another source.
+2.0's those of run r21 (the touch-up of commit 9beae6b on the ECO database
+of run r20, which is r19's clean build of fd56c10 up to detailed route with
+the ECO of 5c7d00b), sign-off's unless the row names another source.
 
-| Figure | Release 1.1 (r12) | Release 2.0 (r20) |
+| Figure | Release 1.1 (r12) | Release 2.0 (r21) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 26 passed, `slack` failed |
+| Sign-off verdict | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks |
 | Search range, candidates | ±4, 27 | ±4, 27 |
 | D (latency 3·L + D) | 40 | 40 (bench, every run; goal met) |
 | Cells synthesized | 49,439 | 40,433 |
-| Cells placed (final, `flow/flat_units.py`) | 52,790 | 47,649 |
-| Flat ring cells, final (`flow/flat_units.py`) | 18,336 | 11,776 (−35.8%) |
-| Setup at SS | +10.3 ps | −5.8 ps (4 endpoints) |
-| Hold at FF | +9.9 ps | +5.2 ps |
-| Register skew at SS | 41.2 ps | 65.6 ps |
-| Clock latency at SS | 317 ps | 372 ps |
-| Clock-pin slew at TT | 37.1 ps | 48.6 ps |
+| Cells placed (final, `flow/flat_units.py`) | 52,790 | 47,651 |
+| Flat ring cells, final (`flow/flat_units.py`) | 18,336 | 11,777 (−35.8%) |
+| Setup at SS | +10.3 ps | +27.3 ps |
+| Hold at FF | +9.9 ps | +4.2 ps |
+| Register skew at SS | 41.2 ps | 61.9 ps (specification 60 ps, open) |
+| Clock latency at SS | 317 ps | 370 ps |
+| Clock-pin slew at TT | 37.1 ps | 48.0 ps |
 | Pins over the 320 ps slew limit | 0 | 0 |
-| Power at TT, workload | 72.2 mW | 71.0 mW |
+| Power at TT, workload | 72.2 mW | 71.1 mW |
 | Utilization of the L-shaped core, placed (`make check-floorplan`) | 48.0% | 47.4% |
 | Wire length | 481 mm | 590 mm |
 | Static IR drop | 1.87% | 1.88% |
 | DRC, LVS | 0, pass | 0, pass |
 
-Release 2.0 is not signed off. `runs/runs.rst` lists its whole runs, r14 to
-r20, with their figures at each stage, and each has a record under `runs/`
+Release 2.0 is not released. `runs/runs.rst` lists its whole runs, r14 to
+r21, with their figures at each stage, and each has a record under `runs/`
 (`runs/r15_release_2_0.rst` gives five worst setup and hold paths). The
 hand-off views and the timing figures of the integration notes stay those of
 release 1.1; the notes' port rules are those of release 2.0's RTL.
