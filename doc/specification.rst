@@ -686,9 +686,11 @@ spread of register clock arrival at SS exceeds 62 ps on the flow's timer,
 the stage then sizes leaf drivers one at a time, the latest registers' up
 and the earliest registers' down, and keeps a change only where its
 registers move the right way without passing the other end of the spread or
-the 52 ps bar. The flow's timer reads the registers' latency on OpenROAD's
-extraction, which ranks the latest registers otherwise than sign-off does, so
-the stage narrows sign-off's skew without holding it to 60 ps. The stage
+the 52 ps bar. The flow's timer reads register clock arrival about 27 ps
+above sign-off's latency figures, and its spread about 5 ps above sign-off's
+register skew (run r21), so the target of 62 ps aims at sign-off's 60 ps;
+the sizing does not always reach its target, since one size step does not
+move every leaf the way it is needed. The stage
 then repairs setup and hold on the same parasitics, with the changed nets on
 global routes, and routes every net again: the changed nets take new global
 routes, and every other net keeps the global route along which the ECO

@@ -140,16 +140,26 @@ Register skew
 =============
 
 Register skew is 61.9 ps at SS, against the specification's 60 ps and r17's
-61.0 ps. The touch-up sizes leaf drivers on the flow's extraction and timer,
-where the spread fell from 71.5 to 65.9 ps; sign-off's latest registers are
-stream pick registers of the reference ring (405.3 ps) and its earliest two
-word registers of the reference ring on a BUFx8 leaf (343.4 ps), and the
-touch-up's latest registers, the Sobel tags behind the balance's delay
-buffers, are no longer sign-off's latest (400.2 to 400.8 ps). In a trial on
-r20's ECO database with a bar of 57 ps, a BUFx6f in place of a BUFx8 leaf
-made its registers 4 to 7 ps earlier, and a BUFx8 in place of a BUFx12f
-made them 4 to 10 ps later, so the smaller size does not always delay. The
-item stays open in ``signoff/pending``.
+61.0 ps. Sign-off's latest registers are stream pick registers of the
+reference ring (405.3 ps) and its earliest two word registers of the
+reference ring on a BUFx8 leaf (343.4 ps). The Sobel tags behind the
+balance's delay buffers, which were the latest before the touch-up (406.6 ps
+in r20), read 400.2 to 400.8 ps.
+
+The flow's timer was compared with sign-off on r21's final database after
+the run: register clock arrival at SS on the touch-up's own extraction and
+on sign-off's SS parasitics gave the same figures at every register, and
+these lie 27.5 ps (standard deviation 1.0 ps) above sign-off's latency
+figures, with the same registers at both ends; the spread reads 67.0 ps on
+the flow's timer against sign-off's 61.9 ps. The touch-up's sizing stopped
+at 65.9 ps on that timer, above its target of 62 ps. It left both end leaves
+at their sizes: the pick registers' leaf drivers are not among the 53 that
+it changed, and the one size step down, BUFx6f, does not delay the word
+registers' BUFx8 leaf. In a trial on r20's ECO database with a target of 57
+ps, a BUFx6f in place of a BUFx8 leaf made its registers 4 to 7 ps earlier,
+and a BUFx8 in place of a BUFx12f made them 4 to 10 ps later, so a smaller
+size does not always delay a leaf. The item stays open in
+``signoff/pending``.
 
 Not checked
 ===========
