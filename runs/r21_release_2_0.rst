@@ -147,18 +147,20 @@ balance's delay buffers, which were the latest before the touch-up (406.6 ps
 in r20), read 400.2 to 400.8 ps.
 
 The flow's timer was compared with sign-off on r21's final database after
-the run: register clock arrival at SS on the touch-up's own extraction and
-on sign-off's SS parasitics gave the same figures at every register, and
-these lie 27.5 ps (standard deviation 1.0 ps) above sign-off's latency
-figures, with the same registers at both ends; the spread reads 67.0 ps on
-the flow's timer against sign-off's 61.9 ps. The touch-up's sizing stopped
-at 65.9 ps on that timer, above its target of 62 ps. It left both end leaves
-at their sizes: the pick registers' leaf drivers are not among the 53 that
-it changed, and the one size step down, BUFx6f, does not delay the word
-registers' BUFx8 leaf. In a trial on r20's ECO database with a target of 57
-ps, a BUFx6f in place of a BUFx8 leaf made its registers 4 to 7 ps earlier,
-and a BUFx8 in place of a BUFx12f made them 4 to 10 ps later, so a smaller
-size does not always delay a leaf. The item stays open in
+the run, by ``tests/clock_arrival.tcl`` (register clock arrival at SS) and
+``tests/clock_arrival_compare.py`` (beside the sink rows of sign-off's
+``timing/func/SS/sta.tsv``): register clock arrival at SS on the touch-up's
+own extraction and on sign-off's SS parasitics gave the same figures at
+every register, and these lie 27.5 ps (standard deviation 1.0 ps) above
+sign-off's latency figures, with the same registers at both ends; the spread
+reads 67.0 ps on the flow's timer against sign-off's 61.9 ps. The touch-up's
+sizing stopped at 65.9 ps on that timer, above its target of 62 ps. It left
+both end leaves at their sizes: the pick registers' leaf drivers are not
+among the 53 that it changed, and the one size step down, BUFx6f, does not
+delay the word registers' BUFx8 leaf. In a trial on r20's ECO database with
+a target of 57 ps, a BUFx6f in place of a BUFx8 leaf made its registers 4 to
+7 ps earlier, and a BUFx8 in place of a BUFx12f made them 4 to 10 ps later,
+so a smaller size does not always delay a leaf. The item stays open in
 ``signoff/pending``.
 
 Not checked
