@@ -682,15 +682,19 @@ after it (``flow/touchup.tcl``) measures the tree again on the ECO's own
 extracted parasitics. A clock net whose loads read over 60 ps at SS takes a
 repeater halfway between its driver and those loads, and those loads move to
 it: such a net is wire-bound, and a larger driver does not mend it. While the
-spread of register clock arrival at SS exceeds 62 ps on the flow's timer,
-the stage then sizes leaf drivers one at a time, the latest registers' up
-and the earliest registers' down, and keeps a change only where its
-registers move the right way without passing the other end of the spread or
-the 52 ps bar. The flow's timer reads register clock arrival about 27 ps
-above sign-off's latency figures, and its spread about 5 ps above sign-off's
-register skew (run r21), so the target of 62 ps aims at sign-off's 60 ps;
-the sizing does not always reach its target, since one size step does not
-move every leaf the way it is needed. The stage
+spread of register clock arrival at SS exceeds 56 ps on the flow's timer,
+the stage then resizes clock buffers and clock gates one at a time. Each step
+tries the cells up to three levels above the six latest and the six earliest
+registers that lie outside a 56 ps window, each at its six nearest other
+sizes, and keeps the change that leaves the least excess (the sum of how far
+registers lie outside the window) without widening the spread or taking a
+pin on the cell's clock nets over the 52 ps bar. The sizes are tried, not
+ranked: a BUFx6f in place of a BUFx8 made its registers earlier, not later.
+The flow's timer reads register clock arrival about 27 ps above sign-off's
+latency figures, and its spread about 8% wider than sign-off's register skew
+(run r21: 67.0 ps against 61.9 ps, with the same registers at both ends),
+mostly from the SDC's late derate of 5%; the target of 56 ps therefore aims
+at about 52 ps at sign-off, below its 60 ps with room for the route. The stage
 then repairs setup and hold on the same parasitics, with the changed nets on
 global routes, and routes every net again: the changed nets take new global
 routes, and every other net keeps the global route along which the ECO

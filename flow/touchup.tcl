@@ -191,148 +191,238 @@ foreach entry $slow_nets {
 
 # Register clock arrival spread
 # Sign-off's register skew is the spread of the registers' clock latency at
-# SS. While the spread of clock arrival at SS on this timer exceeds
-# TOUCHUP_SKEW_PS, the leaf drivers of the latest registers take the next
-# size up and those of the earliest the next size down, one at a time; a
-# change is kept only where it moves its registers the right way without
-# passing the other end of the spread or the clock slew bar.
-set skew_target [setting TOUCHUP_SKEW_PS 62]
-set size_up {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-             BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-             ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
-             ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
-set size_down {}
-dict for {small large} $size_up {
-    dict set size_down $large $small
+# SS. This timer reads it wider: on r21's final database 67.0 ps against
+# sign-off's 61.9 ps, with the same registers at both ends, mostly from the
+# SDC's late derate of 5% on every cell and wire of the tree.
+# While the spread of clock arrival at SS exceeds TOUCHUP_SKEW_PS, each step
+# takes the TOUCHUP_SKEW_ENDS latest and earliest registers that lie outside
+# a window of that width from the earliest or to the latest register, and
+# tries each clock buffer or clock gate up to TOUCHUP_SKEW_DEPTH levels above
+# them at its TOUCHUP_SKEW_SIZES nearest other sizes. The change kept is the
+# one that leaves the least excess (the sum of how far registers lie outside
+# those windows) without widening the spread, if it lowers the excess by
+# 0.5 ps or more and leaves every pin on the cell's clock input and output
+# nets within TOUCHUP_CLOCK_SLEW_PS at SS, or within the worst slew there
+# before. The excess, unlike the spread, also falls where many registers
+# share the latest arrival behind their own delay buffers. The sizes are
+# tried rather than ranked: on r21's final database a BUFx6f in place of a
+# BUFx8 made its registers 6 ps earlier, and a BUFx4 11 ps later. A change
+# of one cell reaches only the registers below the cell's parent, whose
+# arrivals are read again.
+set skew_target [setting TOUCHUP_SKEW_PS 56]
+set skew_depth  [setting TOUCHUP_SKEW_DEPTH 3]
+set skew_steps  [setting TOUCHUP_SKEW_STEPS 40]
+set skew_ends   [setting TOUCHUP_SKEW_ENDS 6]
+set skew_sizes  [setting TOUCHUP_SKEW_SIZES 6]
+set families [list \
+    [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_L}] \
+    [lmap size {1 2 3 4 5} {string cat ICGx $size _ASAP7_75t_R}]]
+# Other sizes of a master's kind, nearest first
+proc other_sizes {master} {
+    foreach family $::families {
+        set index [lsearch -exact $family $master]
+        if {$index >= 0} {
+            set order {}
+            for {set other 0} {$other < [llength $family]} {incr other} {
+                if {$other != $index} {
+                    lappend order [list [lindex $family $other] [expr {abs($other - $index) * 2 + ($other < $index)}]]
+                }
+            }
+            return [lmap pair [lsort -integer -index 1 $order] {lindex $pair 0}]
+        }
+    }
+    return {}
 }
-# Registers by leaf driver
-set leaf_regs {}
+# The cell that drives an instance's clock input (CLK of a register or a
+# clock gate, A of a buffer), or NULL
+proc clock_input {inst} {
+    foreach pin {CLK A} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc clock_parent {inst} {
+    set iterm [clock_input $inst]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return NULL
+    }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return NULL
+}
+# Worst slew at SS on the clock input net and the output net of a cell
+proc cell_slew {cell} {
+    set worst 0.0
+    set iterms [list [clock_input $cell]]
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend iterms $iterm
+        }
+    }
+    foreach iterm $iterms {
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+                set worst [expr {max($worst, [pin_slew $load])}]
+            }
+        }
+    }
+    return $worst
+}
+# Registers, their clock cells from the leaf up, and the registers below each cell
+set reg_pins {}
+set chains {}
+set regs_under {}
 foreach inst [$block getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
         continue
     }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} {
+    set name [$inst getName]
+    set pin [sta::find_pin "$name/CLK"]
+    if {$pin eq ""} {
         continue
     }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            dict lappend leaf_regs [[$iterm getInst] getName] [sta::find_pin "[$inst getName]/CLK"]
+    dict set reg_pins $name $pin
+    set chain {}
+    set cell [clock_parent $inst]
+    while {$cell ne "NULL" && [llength $chain] < 64} {
+        lappend chain $cell
+        dict lappend regs_under [$cell getName] $name
+        set cell [clock_parent $cell]
+    }
+    dict set chains $name $chain
+}
+proc extremes {arrivals} {
+    set lo 1e9
+    set hi -1e9
+    set lo_reg ""
+    set hi_reg ""
+    dict for {name value} $arrivals {
+        if {$value < $lo} {
+            set lo $value
+            set lo_reg $name
+        }
+        if {$value > $hi} {
+            set hi $value
+            set hi_reg $name
         }
     }
+    return [list $lo $hi $lo_reg $hi_reg]
 }
-proc leaf_span {driver} {
-    set lo 1e9
-    set hi -1e9
-    foreach pin [dict get $::leaf_regs $driver] {
-        set arrival [get_property $pin arrival_max_rise]
-        set lo [expr {min($lo, $arrival)}]
-        set hi [expr {max($hi, $arrival)}]
+set arrivals {}
+dict for {name pin} $reg_pins {
+    dict set arrivals $name [get_property $pin arrival_max_rise]
+}
+lassign [extremes $arrivals] lo hi lo_reg hi_reg
+note [format "touchup: register clock arrival at SS %.1f to %.1f ps, spread %.1f ps on %d registers" \
+    $lo $hi [expr {$hi - $lo}] [dict size $reg_pins]]
+# Excess: how far the registers lie outside a window of TOUCHUP_SKEW_PS
+# that starts at the earliest or ends at the latest register
+proc excess {arrivals t_lo t_hi} {
+    set sum 0.0
+    dict for {name value} $arrivals {
+        if {$value > $t_hi} {
+            set sum [expr {$sum + $value - $t_hi}]
+        } elseif {$value < $t_lo} {
+            set sum [expr {$sum + $t_lo - $value}]
+        }
     }
-    return [list $lo $hi]
+    return $sum
 }
-proc spans {} {
-    set result {}
-    foreach driver [dict keys $::leaf_regs] {
-        dict set result $driver [leaf_span $driver]
+set trims 0
+for {set step 0} {$step < $skew_steps && $hi - $lo > $skew_target} {incr step} {
+    set t_hi [expr {$lo + $skew_target}]
+    set t_lo [expr {$hi - $skew_target}]
+    set spread [expr {$hi - $lo}]
+    set total [excess $arrivals $t_lo $t_hi]
+    # Clock cells above the latest and the earliest registers outside the window
+    set ends {}
+    set sorted [lsort -real -stride 2 -index 1 $arrivals]
+    foreach {name value} [lrange $sorted end-[expr {2 * $skew_ends - 1}] end] {
+        if {$value > $t_hi} {
+            lappend ends $name
+        }
     }
-    return $result
-}
-proc spread {spans} {
-    set lo 1e9
-    set hi -1e9
-    dict for {driver span} $spans {
-        set lo [expr {min($lo, [lindex $span 0])}]
-        set hi [expr {max($hi, [lindex $span 1])}]
+    foreach {name value} [lrange $sorted 0 [expr {2 * $skew_ends - 1}]] {
+        if {$value < $t_lo} {
+            lappend ends $name
+        }
     }
-    return [list $lo $hi]
-}
-proc net_slew_ok {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            foreach load [[$iterm getNet] getITerms] {
-                if {![$load isOutputSignal] && [pin_slew $load] > $::clock_slew} {
-                    return 0
+    set cells {}
+    foreach name $ends {
+        foreach cell [lrange [dict get $chains $name] 0 [expr {$skew_depth - 1}]] {
+            dict set cells [$cell getName] $cell
+        }
+    }
+    # Every other size of each cell; the change that leaves the least excess
+    # without widening the spread is kept
+    set best {}
+    set best_excess [expr {$total - 0.5}]
+    dict for {cell_name cell} $cells {
+        set master [[$cell getMaster] getName]
+        set sizes [lrange [other_sizes $master] 0 [expr {$skew_sizes - 1}]]
+        if {![llength $sizes]} {
+            continue
+        }
+        set parent [clock_parent $cell]
+        if {$parent eq "NULL" || ![dict exists $regs_under [$parent getName]]} {
+            set affected [dict keys $reg_pins]
+        } else {
+            set affected [dict get $regs_under [$parent getName]]
+        }
+        set rest $arrivals
+        foreach name $affected {
+            dict unset rest $name
+        }
+        lassign [extremes $rest] rest_lo rest_hi
+        set rest_excess [excess $rest $t_lo $t_hi]
+        set slew_bar [expr {max($clock_slew, [cell_slew $cell])}]
+        foreach size $sizes {
+            $cell swapMaster [[ord::get_db] findMaster $size]
+            set new_lo $rest_lo
+            set new_hi $rest_hi
+            set new_excess $rest_excess
+            foreach name $affected {
+                set value [get_property [dict get $reg_pins $name] arrival_max_rise]
+                set new_lo [expr {min($new_lo, $value)}]
+                set new_hi [expr {max($new_hi, $value)}]
+                if {$value > $t_hi} {
+                    set new_excess [expr {$new_excess + $value - $t_hi}]
+                } elseif {$value < $t_lo} {
+                    set new_excess [expr {$new_excess + $t_lo - $value}]
                 }
             }
+            if {$new_hi - $new_lo <= $spread && $new_excess < $best_excess
+                    && [cell_slew $cell] <= $slew_bar} {
+                set best [list $cell $master $size $affected]
+                set best_excess $new_excess
+            }
         }
+        $cell swapMaster [[ord::get_db] findMaster $master]
     }
-    return 1
-}
-set leaf_spans [spans]
-lassign [spread $leaf_spans] lo hi
-note [format "touchup: register clock arrival at SS %.1f to %.1f ps, spread %.1f ps on %d leaf drivers" \
-    $lo $hi [expr {$hi - $lo}] [dict size $leaf_regs]]
-set trims 0
-set tried {}
-for {set pass 0} {$pass < 8 && $hi - $lo > $skew_target} {incr pass} {
-    set changed 0
-    # Latest first
-    set late {}
-    dict for {driver span} $leaf_spans {
-        if {[lindex $span 1] > $lo + $skew_target} {
-            lappend late [list $driver [lindex $span 1]]
-        }
-    }
-    foreach pair [lsort -real -decreasing -index 1 $late] {
-        set driver [lindex $pair 0]
-        set inst [$block findInst $driver]
-        set master [[$inst getMaster] getName]
-        if {![dict exists $size_up $master] || [dict exists $tried $driver,up,$master]} {
-            continue
-        }
-        dict set tried $driver,up,$master 1
-        lassign [dict get $leaf_spans $driver] before_lo before_hi
-        $inst swapMaster [[ord::get_db] findMaster [dict get $size_up $master]]
-        lassign [leaf_span $driver] after_lo after_hi
-        if {$after_hi < $before_hi - 0.5 && $after_lo > $lo - 0.5 && [net_slew_ok $inst]} {
-            dict set leaf_spans $driver [list $after_lo $after_hi]
-            incr trims
-            incr changed
-            note [format "touchup: leaf %s %s to %s: %.1f-%.1f to %.1f-%.1f ps" $driver $master \
-                [dict get $size_up $master] $before_lo $before_hi $after_lo $after_hi]
-        } else {
-            $inst swapMaster [[ord::get_db] findMaster $master]
-        }
-    }
-    set leaf_spans [spans]
-    lassign [spread $leaf_spans] lo hi
-    # Earliest
-    set early {}
-    dict for {driver span} $leaf_spans {
-        if {[lindex $span 0] < $hi - $skew_target} {
-            lappend early [list $driver [lindex $span 0]]
-        }
-    }
-    foreach pair [lsort -real -increasing -index 1 $early] {
-        set driver [lindex $pair 0]
-        set inst [$block findInst $driver]
-        set master [[$inst getMaster] getName]
-        if {![dict exists $size_down $master] || [dict exists $tried $driver,down,$master]} {
-            continue
-        }
-        dict set tried $driver,down,$master 1
-        lassign [dict get $leaf_spans $driver] before_lo before_hi
-        $inst swapMaster [[ord::get_db] findMaster [dict get $size_down $master]]
-        lassign [leaf_span $driver] after_lo after_hi
-        if {$after_lo > $before_lo + 0.5 && $after_hi < $hi + 0.5 && [net_slew_ok $inst]} {
-            dict set leaf_spans $driver [list $after_lo $after_hi]
-            incr trims
-            incr changed
-            note [format "touchup: leaf %s %s to %s: %.1f-%.1f to %.1f-%.1f ps" $driver $master \
-                [dict get $size_down $master] $before_lo $before_hi $after_lo $after_hi]
-        } else {
-            $inst swapMaster [[ord::get_db] findMaster $master]
-        }
-    }
-    set leaf_spans [spans]
-    lassign [spread $leaf_spans] lo hi
-    if {!$changed} {
+    if {![llength $best]} {
         break
     }
+    lassign $best cell master size affected
+    $cell swapMaster [[ord::get_db] findMaster $size]
+    foreach name $affected {
+        dict set arrivals $name [get_property [dict get $reg_pins $name] arrival_max_rise]
+    }
+    lassign [extremes $arrivals] lo hi lo_reg hi_reg
+    incr trims
+    note [format "touchup: clock cell %s %s to %s, %d registers below its parent: spread %.1f to %.1f ps (%.1f to %.1f), excess %.1f to %.1f ps" \
+        [$cell getName] $master $size [llength $affected] $spread [expr {$hi - $lo}] $lo $hi $total $best_excess]
 }
-note [format "touchup: %d leaf drivers resized; register clock arrival at SS %.1f to %.1f ps, spread %.1f ps" \
-    $trims $lo $hi [expr {$hi - $lo}]]
+note [format "touchup: %d clock cells resized; register clock arrival at SS %.1f to %.1f ps, spread %.1f ps, from %s to %s" \
+    $trims $lo $hi [expr {$hi - $lo}] $lo_reg $hi_reg]
 note [slack_line "clock edits, changed nets on global routes"]
 
 # Repairs: setup to its margin with every endpoint below it, then hold where

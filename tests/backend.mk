@@ -34,10 +34,10 @@ eco: route
 	@grep '^eco:' $(FLOW_DIR)/5_eco.rpt
 
 # The touch-up repairs the ECO's routed block on the ECO's extracted
-# parasitics and routes only the nets that it changes.
+# parasitics and routes every net again along the global routes it keeps.
 touchup: eco
 	$(call stage,touchup,flow/touchup.tcl flow/eco.tcl $(BACKEND) $(FUNC_SDC) $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef,$(FLOW_DIR)/5_touchup.odb,$(OPENROAD) flow/touchup.tcl)
-	@grep '^touchup:' $(FLOW_DIR)/5_touchup.rpt | grep -v '^touchup: leaf '
+	@grep '^touchup:' $(FLOW_DIR)/5_touchup.rpt
 
 finish: touchup
 	$(call stage,finish,flow/finish.tcl flow/stream_gds.py flow/layout_picture.py flow/layout_image.py $(SETUP) $(FLOW_DIR)/5_touchup.odb,$(FLOW_DIR)/6_final.odb,$(OPENROAD) flow/finish.tcl)
