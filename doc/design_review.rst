@@ -400,7 +400,10 @@ Register skew 94.1 ps at SS, 80.7 ps at FF (r15)        Balance to the latest re
                                                         the ECO's splits (r16 resumed); 61.0 ps
                                                         at SS in r17; 65.6 ps in r20; 61.9 ps
                                                         in r21 after the touch-up's leaf sizes
-                                                        (9beae6b), open
+                                                        (9beae6b); clock cells sized by the
+                                                        excess outside a 56 ps window on the
+                                                        flow's timer (1df9638): 55.1 ps at SS
+                                                        and 41.4 ps at FF in r22, closed
 Three pins over the 320 ps slew limit, 328.5 ps (r15)   Buffer beside each register output with a
                                                         load beyond 40 µm (865a677): 28 pins over
                                                         before the ECO in r16 against 221 in r15;

@@ -13,8 +13,9 @@ specification and its ports in the interface specification.
 ``make views`` writes the hand-off views from the final database into
 ``build/views`` and reads them back. OpenROAD reads the abstract, the netlist
 and a SPEF together, OpenSTA and Yosys read each Liberty file, and KLayout
-reads the GDS against the size in the abstract. The views of the run r11
-layout, which are those of release 1.1, passed all eight readback steps. The views are listed in the following
+reads the GDS against the size in the abstract. The views of the run r22
+layout, which are those of release 2.0, passed all eight readback steps, as
+those of release 1.1 (run r11) had. The views are listed in the following
 table. Bus ports are buses in each view (``s_axis_ref_tdata[29:0]``), as in
 the RTL.
 
@@ -124,10 +125,10 @@ these budgets as delays from the clock edge at the ``clk`` pin. An input gets
 the late register latency added for ``-max`` and the early latency for
 ``-min``, and an output has them subtracted. The figures hold at SS (0.63 V,
 100 °C) with propagated clocks, 5% OCV and the extracted parasitics of the run
-r11 layout. The register nearest the mean sees the clock 342.598 ps late and
-292.015 ps early in the functional mode
-(``u_search.g_dy[0].g_dx[2].column_last[5]``), and 336.828 ps late and
-292.403 ps early in shift (``u_cur_ring.g_line[3].u_ram.macro_write_data[15]``). Both files set the clock
+r22 layout (release 2.0). The register nearest the mean sees the clock
+398.645 ps late and 341.783 ps early in the functional mode
+(``u_search.g_dy[2].g_dx[3].column_carry[7]``), and 395.679 ps late and
+344.590 ps early in shift (``u_config.shift_cost[2]``). Both files set the clock
 propagated, because the figures hold only with the block's routed clock tree.
 
 The budgets and the resolved delays are given in ps in the following table.
@@ -136,12 +137,12 @@ The minimum budget is 0 for all ports.
 ======================================  ======  ============  ============
 Ports                                   Budget  SDC ``-max``  SDC ``-min``
 ======================================  ======  ============  ============
-Luma inputs and ``m_axis_luma_tready``  470     812.598       292.015
-Reference inputs                        640     982.598       292.015
-``rst_n``, ``scan_en``, ``scan_in``     470     812.598       292.015
-All outputs                             530     187.402       −292.015
-All inputs, shift                       3,000   3,336.828     292.403
-All outputs, shift                      3,000   2,663.172     −292.403
+Luma inputs and ``m_axis_luma_tready``  470     868.645       341.783
+Reference inputs                        640     1,038.645     341.783
+``rst_n``, ``scan_en``, ``scan_in``     470     868.645       341.783
+All outputs                             530     131.355       −341.783
+All inputs, shift                       3,000   3,395.679     344.590
+All outputs, shift                      3,000   2,604.321     −344.590
 ======================================  ======  ============  ============
 
 Each input reaches a register through at most the select of its skid buffer,
@@ -164,8 +165,8 @@ the packet rules in section 2.2 and the register map in section 3.
 6. Scan
 =======
 
-In the shift mode ``scan_en`` is high and ``clk`` runs at 100 MHz. The 9,147
-flops of the run r11 layout form 16 chains from ``scan_in[i]`` to
+In the shift mode ``scan_en`` is high and ``clk`` runs at 100 MHz. The 8,685
+flops of the run r22 layout (release 2.0) form 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``, stitched by placement. The flops are of the SDFH family,
 which has only the inverted output QN, so each flop inverts. The flop at
 position k of a chain, counted from 1 at ``scan_in``, holds the bit shifted in
@@ -174,8 +175,8 @@ inverted k − 1 times. The chain lengths are given in the following table.
 ========  =====  ===================
 Chains    Flops  Bit at ``scan_out``
 ========  =====  ===================
-0 to 10   572    As shifted in
-11 to 15  571    Inverted
+0 to 12   543    Inverted
+13 to 15  542    As shifted in
 ========  =====  ===================
 
 The budget of ``scan_en``, ``scan_in`` and ``scan_out`` in shift is 3.0 ns of
@@ -193,16 +194,16 @@ and the first VDD strap at x = 4.28 µm. The straps run from y = 1.071 µm to
 269.469 µm in the west two thirds and end at y = 179.360 µm under the notch,
 so none crosses it.
 
-The static IR drop of the block, measured by the sign-off of run r04 from the
-M9 pins at TT (0.70 V) with the workload's 71.2 mW, is given in the following
+The static IR drop of the block, measured by the sign-off of run r22 from the
+M9 pins at TT (0.70 V) with the workload's 71.0 mW, is given in the following
 table. The drop of the chip's grid up to those pins adds to it, so the chip's
 grid may take at each instance only what is left of the 3% per rail.
 
 ====  ==================  ======================
-Rail  Block (run r04)     Left for the chip grid
+Rail  Block (run r22)     Left for the chip grid
 ====  ==================  ======================
-VDD   1.87% (13.1 mV)     1.13% (7.9 mV)
-VSS   1.70% (11.9 mV)     1.30% (9.1 mV)
+VDD   1.88% (13.2 mV)     1.12% (7.8 mV)
+VSS   1.71% (12.0 mV)     1.29% (9.0 mV)
 ====  ==================  ======================
 
 8. Placement in the chip
@@ -271,7 +272,7 @@ that these positions fall on its M5 and M4 tracks.
 ==================================
 
 ``make views`` compares the slow model with the block at SS. The block was
-timed by OpenROAD on the run r11 database with its extracted parasitics,
+timed by OpenROAD on the run r22 database with its extracted parasitics,
 propagated clocks and 5% OCV, once with the flow's constraints and once with
 ``tms_func.sdc``, which gave the same figures. The model was timed by OpenSTA
 with ``tms_func.sdc`` in a separate top level. The following table gives the
@@ -281,19 +282,19 @@ less the block's.
 ===========================  ========================  ======  ======  ==========
 Arc                          Port                      Block   Model   Difference
 ===========================  ========================  ======  ======  ==========
-Luma input setup slack       ``s_axis_luma_tvalid``    274.29  306.14  +31.85
-Reference input setup slack  ``s_axis_ref_tvalid``     55.12   88.05   +32.93
-Luma output setup slack      ``m_axis_luma_tdata[0]``  333.51  339.34  +5.83
-Luma output clock to output  ``m_axis_luma_tdata[0]``  620.09  614.26  −5.83
+Luma input setup slack       ``s_axis_luma_tvalid``    186.75  224.69  +37.94
+Reference input setup slack  ``s_axis_ref_tvalid``     109.24  142.02  +32.78
+Luma output setup slack      ``m_axis_luma_tdata[3]``  354.38  360.22  +5.84
+Luma output clock to output  ``m_axis_luma_tdata[3]``  655.26  649.42  −5.84
 ===========================  ========================  ======  ======  ==========
 
-The model's input setup checks are 32 to 33 ps optimistic (34 to 37 ps on
-the run r10 layout), because
+The model's input setup checks are 33 to 38 ps optimistic (32 to 33 ps on
+the run r11 layout of release 1.1), because
 OpenSTA's ``write_timing_model`` sets the derates aside while it builds the
 model. On the run r04 layout, with the derates removed, the block gave 253.23
 and 124.80 ps against the model's 255.09 and 126.62 ps, within 1.9 ps. Clock to
 output stays within 6 ps. A chip that times the block through the model
-should count its input setup slack at SS about 33 ps lower, or time ``tms.v``
+should count its input setup slack at SS about 38 ps lower, or time ``tms.v``
 with its SPEF instead.
 
 The three SPEF files come from one extraction, because the kit's extraction

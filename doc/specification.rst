@@ -694,7 +694,9 @@ The flow's timer reads register clock arrival about 27 ps above sign-off's
 latency figures, and its spread about 8% wider than sign-off's register skew
 (run r21: 67.0 ps against 61.9 ps, with the same registers at both ends),
 mostly from the SDC's late derate of 5%; the target of 56 ps therefore aims
-at about 52 ps at sign-off, below its 60 ps with room for the route. The stage
+at about 52 ps at sign-off, below its 60 ps with room for the route. In run
+r22 the spread read 56.1 ps on the stage's estimate, 60.8 ps on the same
+timer after the route and 55.1 ps at sign-off. The stage
 then repairs setup and hold on the same parasitics, with the changed nets on
 global routes, and routes every net again: the changed nets take new global
 routes, and every other net keeps the global route along which the ECO

@@ -5,8 +5,11 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 open_stage 6_final
-set_propagated_clock [all_clocks]
+# The SDC's helper sets the clocks propagated only once the tree is built;
+# without this the report timed ideal clocks.
+set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set views_dir [setting VIEWS_DIR build/views]
 read_spef -corner slow $views_dir/tms_slow.spef

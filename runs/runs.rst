@@ -70,6 +70,9 @@ r20   5c7d00b, 4     signoff    −5.8      −17.4     +5.2 (FF)   0         0 
 r21   9beae6b, 4     touch-up   +25.9     0         +8.3 (FF)   −         −      −           r21_release_2_0 (repaired)
 r21   9beae6b, 4     touch-up   +27.3     0         +7.7 (FF)   −         0      −           r21_release_2_0 (routed)
 r21   bedc6ef, 4     signoff    +27.3     0         +4.2 (FF)   0         0      7,596.7     r21_release_2_0
+r22   1df9638, 4     touch-up   +15.7     0         +8.3 (FF)   −         −      −           r22_release_2_0 (repaired)
+r22   1df9638, 4     touch-up   +18.0     0         +7.5 (FF)   −         0      −           r22_release_2_0 (routed)
+r22   1df9638, 4     signoff    +18.0     0         +3.5 (FF)   0         0      7,595.0     r22_release_2_0
 ====  =============  =========  ========  ========  ==========  ========  =====  ==========  ====================
 
 The hold figures of the r13 rows are those of the FF corner after the clock
@@ -111,3 +114,7 @@ touch-up row is its estimate with the changed nets on global routes and the
 others on the ECO's extraction, the routed row its own extraction after its
 detailed route, and the sign-off row the judgement of the same build at
 bedc6ef, which changes only the pending list.
+The r22 rows give r21's build with the touch-up of 1df9638, which sizes
+clock cells by the excess outside the skew window, and every later stage
+run; its stages up to the ECO are r19's and r20's. The touch-up rows are
+read as r21's.

@@ -15,78 +15,64 @@ the RAMs in their orientations, the pins by side and the empty notch. It is
 drawn from the final database by `flow/layout_picture.py`; run r12 gave the
 same final database.
 
-**Status: release 1.1 is the released version; release 2.0 passes
-sign-off with one target of the specification open.** Release 1.1 is commit
-05b1ec2. Run r12, one whole `make signoff` from a clean checkout of commit
-908c5de with an empty `build`, gave SIGNOFF PASS at `tms` with 27 checks
-passed and none failed, and `signoff run signoff/tms.toml --release` on the
-same build gave SIGNOFF PASS with 28 checks passed, `record` among them. The
-project's own checks in the same `make signoff` passed (9 steps passed, 0
-failed). The design files of 908c5de are those of release 1.1, and r12 gave
-the same netlist and databases as run r11 (record `runs/r12_clean_run.rst`).
-`git checkout 05b1ec2 && make signoff` rebuilds it. The tables below give
-release 1.1's figures unless they name release 2.0.
-
-Release 2.0 (section below) cuts the line rings by 40% to 55% by netlist
-and, by the sizing rule, keeps `SEARCH_X` = 4 at the same latency. It also
-mends three port faults of release 1.1. Its latest build, run r21 (run r20's
-build with the touch-up stage of commit 9beae6b and every later stage run,
-judged at commit bedc6ef), gave SIGNOFF PASS with 27 checks passed and none
-failed: setup +27.3 ps at SS, hold +4.2 ps at FF, and the project's own
-checks in the same `make signoff` passed (15 steps passed, 0 failed, the
-clock-tree slew check among them at 57.4 ps at TT). Register skew is 61.9 ps
-at SS against the specification's 60 ps (section 7.1), the one row of
-`signoff/pending`, so release 2.0 is not released: the release run (`signoff
-run --release`), the five worst paths and the timing figures of the
-integration notes wait for it. `runs/r21_release_2_0.rst` records r21.
+**Status: release 2.0 is the released version.** Its design files and flow
+are those of commit 1df9638, and commit 4094713 adds its sign-off record and
+empties `signoff/pending`. Run r22 (run r21's build up to the ECO, with the
+touch-up of 1df9638 and every later stage run by `make signoff
+NUM_THREADS=8` in a clean clone) gave SIGNOFF PASS at `tms` with 27 checks
+passed and none failed, and the project's own checks in the same `make
+signoff` passed (15 steps passed, 0 failed). `signoff run signoff/tms.toml
+--release` on the same build at 4094713 gave SIGNOFF PASS with 28 checks
+passed, `record` among them. Every stage up to the ECO read "inputs
+unchanged" in r22, so those stages are the ones that runs r19 (clean run of
+fd56c10) and r20 built; no run from an empty `build` was made at 1df9638 or
+later. The record is `runs/r22_release_2_0.rst`. Release 1.1 (commit
+05b1ec2) is the release before it (section below).
 
 ## Targets and results
 
-The targets of the specification and the results of run r12 (commit
-908c5de, clean checkout, empty `build`) are given below. Run r11 gave the
-same figures.
+The targets of the specification and the results of release 2.0, run r22,
+are given below; sign-off's figures unless the row names another source.
 
 | Target | Specification | Result |
 |---|---|---|
-| Clock | 850 MHz, 1,176 ps, 35 ps setup uncertainty | 1,176 ps met, setup +10.3 ps at SS |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | ≥ 0 in every mode | +10.3 ps func, +6,424.1 ps shift (10 ns) |
-| Hold at SS and FF, 8 ps uncertainty | ≥ 0 in every mode | +35.9 ps SS, +9.9 ps FF |
-| Port budgets 470 / 640 / 530 ps | held in the SDC; port registers within 58.8 ps of the mean | `sdc` pass; port-register skew 20.3 ps |
+| Clock | 850 MHz, 1,176 ps, 35 ps setup uncertainty | 1,176 ps met, setup +18.0 ps at SS |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | ≥ 0 in every mode | +18.0 ps func, +6,383.8 ps shift (10 ns) |
+| Hold at SS and FF, 8 ps uncertainty | ≥ 0 in every mode | +6.7 ps SS, +3.5 ps FF |
+| Port budgets 470 / 640 / 530 ps | held in the SDC; port registers within 58.8 ps of the mean | `sdc` pass; port-register skew 18.5 ps |
 | Throughput | 1 pixel a cycle | 1.0 |
 | Latency | ≤ 3 L + 48 cycles | 3 L + 40 (472 at L = 144), constant |
-| Cells | about 48,000 placed | 49,439 synthesized, 52,790 placed |
+| Cells | about 48,000 placed | 40,433 synthesized, 47,650 placed |
 | Outline | L in a 1.6:1 box, NE third notched; die area ≤ 117,108 µm² | 432.864 x 270.540 µm, die area 117,107 µm² |
-| Clock slew | ≤ 60 ps at TT at every clock pin | 37.1 ps worst (`clocks` pass) |
-| Clock skew (specification 7.1) | ≤ 60 ps at SS, 45 ps at FF | 41.2 ps at SS, 26.0 ps at FF, latency 317 ps |
+| Clock slew | ≤ 60 ps at TT at every clock pin | 48.2 ps at register pins (`clocks` pass); 53.3 ps at every pin of the tree (`make check-extras`) |
+| Clock skew (specification 7.1) | ≤ 60 ps at SS, 45 ps at FF | 55.1 ps at SS, 41.4 ps at FF, latency 370 ps |
+| Skew under one clock gate, RAM clock pins (specification 7.1, `make check-extras`) | ≤ 40 ps and ±50 ps at SS, 30 ps and ±40 ps at FF | 30.9 ps and −26.5 to +22.8 ps at SS, 19.7 ps and −2.7 to +14.2 ps at FF |
 | Slew, capacitance | Liberty limits (320 ps) | none over (`electrical` pass) |
 | SLVT | none in the netlist or GDS | none (`make check-slvt`) |
 | Signal layers | M1 to M7, M8 and M9 supply only | held (`routing` pass, `make check-floorplan`) |
 | RTL against the final netlist | proved | `rtl` pass, `equiv` pass, `gatesim` pass |
-| Static IR drop | ≤ 3% per rail | 1.87% (13.1 mV) |
+| Static IR drop | ≤ 3% per rail | 1.88% (13.2 mV) VDD, 1.71% (12.0 mV) VSS |
 | DRC, LVS, routing | clean | 0 DRC, `lvs` pass, 0 router markers |
-| Coverage | 90% lines, 90% branches | 100.0%, 99.7% |
-| Mutants | 26 of 30, 14 of 20 in control | 93.3%, 75.0% |
-| Power | none set | 72.2 mW on the workload at TT |
+| Coverage | 90% lines, 90% branches | 100.0%, 99.5% |
+| Mutants | 26 of 30, 14 of 20 in control | 90.0%, 75.0% |
+| Power | none set | 71.0 mW on the workload at TT |
 
-Run r12 is described in `runs/r12_clean_run.rst`, the changes that it
-builds in `runs/r11_balanced_tree.rst`, and the runs that led to them in
-`runs/runs.rst`. The clock skew of the table is sign-off's figure;
+Run r22 is described in `runs/r22_release_2_0.rst`, and the runs that led
+to it in `runs/runs.rst`. The clock skew of the table is sign-off's figure;
 `tests/clock_tree_report.tcl` gives it by clock gate (specification,
-section 7.1). The cell count of release 1.1 is above the planned 48,000
-because its two line rings map to about three times their planned size (run
-r01), and `SEARCH_X` is at its lowest accepted setting, 4. Release 2.0 cuts
-the rings (section below).
+section 7.1). The cell count is near the planned 48,000; release 1.1 was
+above it (52,790 placed) because its two line rings mapped to about three
+times their planned size (run r01), which release 2.0 cuts (section below).
 
-Known gaps: the routed skew was measured on two netlists of the same RTL
-(41.1 and 46.1 ps at SS on OpenROAD's extraction, record
-`runs/r12_clean_run.rst`), so its spread over other netlists and placements
-is not known. The points that `doc/integration.rst` lists as not checked
-(section 10) and the surviving mutants that `doc/verification.rst` lists
-(section 3) stay open. Release 2.0 is not released; `signoff/pending` holds
-its open row (register skew at SS), and `doc/design_review.rst` (section
-4.1) and the section below give its cause. `make signoff` at the head of the
-tree builds release 2.0. Sign-off's bench builds without Verilator's `--assert`, so the
-RTL's assertions run only in the project's `make sim-assert`.
+Known gaps: release 2.0's register skew was measured on one build (r22);
+the touch-up's sizing aims at it on the flow's timer, whose spread read
+1.08 and 1.10 times sign-off's in runs r21 and r22, and the route widened
+that spread by 1.1 and 4.7 ps, so another netlist may land nearer the 60 ps.
+Hold at FF is +3.5 ps, on a port path of a scan input. The points that
+`doc/integration.rst` lists as not checked (section 10) and the surviving
+mutants that `doc/verification.rst` lists (section 3) stay open.
+Sign-off's bench builds without Verilator's `--assert`, so the RTL's
+assertions run only in the project's `make sim-assert`.
 
 ## Repository
 
@@ -163,40 +149,45 @@ packet at 0x3FF). The bench runs `resize` and `address` fail on release
 1.1's RTL and pass on release 2.0's (specification, sections 2.6
 and 3.4; interface specification, sections 2.2, 4 and 6).
 
-![Placed tms, release 2.0, run r21](runs/r21_layout.png)
+![Placed tms, release 2.0, run r22](runs/r22_layout.png)
 
-The picture is the final database of run r21, drawn by
+The picture is the final database of run r22, drawn by
 `flow/layout_picture.py` in the finish stage. The following table compares
 the two releases. Release 1.1's figures are those of run r12 and release
-2.0's those of run r21 (the touch-up of commit 9beae6b on the ECO database
+2.0's those of run r22 (the touch-up of commit 1df9638 on the ECO database
 of run r20, which is r19's clean build of fd56c10 up to detailed route with
 the ECO of 5c7d00b), sign-off's unless the row names another source.
 
-| Figure | Release 1.1 (r12) | Release 2.0 (r21) |
+| Figure | Release 1.1 (r12) | Release 2.0 (r22) |
 |---|---|---|
 | Sign-off verdict | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks |
 | Search range, candidates | ±4, 27 | ±4, 27 |
 | D (latency 3·L + D) | 40 | 40 (bench, every run; goal met) |
 | Cells synthesized | 49,439 | 40,433 |
-| Cells placed (final, `flow/flat_units.py`) | 52,790 | 47,651 |
+| Cells placed (final, `flow/flat_units.py`) | 52,790 | 47,650 |
 | Flat ring cells, final (`flow/flat_units.py`) | 18,336 | 11,777 (−35.8%) |
-| Setup at SS | +10.3 ps | +27.3 ps |
-| Hold at FF | +9.9 ps | +4.2 ps |
-| Register skew at SS | 41.2 ps | 61.9 ps (specification 60 ps, open) |
+| Setup at SS | +10.3 ps | +18.0 ps |
+| Hold at FF | +9.9 ps | +3.5 ps |
+| Register skew at SS, FF | 41.2 ps, 26.0 ps | 55.1 ps, 41.4 ps (FF: `make check-extras`) |
 | Clock latency at SS | 317 ps | 370 ps |
-| Clock-pin slew at TT | 37.1 ps | 48.0 ps |
+| Clock-pin slew at TT | 37.1 ps | 48.2 ps; 53.3 ps at every tree pin (`make check-extras`) |
+| Port-register skew at SS | 20.3 ps | 18.5 ps |
 | Pins over the 320 ps slew limit | 0 | 0 |
-| Power at TT, workload | 72.2 mW | 71.1 mW |
+| Power at TT, workload | 72.2 mW | 71.0 mW |
 | Utilization of the L-shaped core, placed (`make check-floorplan`) | 48.0% | 47.4% |
 | Wire length | 481 mm | 590 mm |
 | Static IR drop | 1.87% | 1.88% |
 | DRC, LVS | 0, pass | 0, pass |
 
-Release 2.0 is not released. `runs/runs.rst` lists its whole runs, r14 to
-r21, with their figures at each stage, and each has a record under `runs/`
-(`runs/r15_release_2_0.rst` gives five worst setup and hold paths). The
-hand-off views and the timing figures of the integration notes stay those of
-release 1.1; the notes' port rules are those of release 2.0's RTL.
+`runs/runs.rst` lists release 2.0's whole runs, r14 to r22, with their
+figures at each stage, and each has a record under `runs/`
+(`runs/r22_release_2_0.rst` gives the five worst setup and hold paths of
+`make path-report`). The hand-off views of r22 were built and read back in
+its `make signoff`, and the timing, scan and supply figures of the
+integration notes are those of r22. Run r21's touch-up, which sized leaf
+drivers one step at a time and left register skew at 61.9 ps, is
+`flow/touchup.tcl` at commit 9beae6b; the clock-cell sizing of 1df9638
+replaces it in the same file.
 
 ## Release 1.1
 
@@ -210,8 +201,8 @@ the same netlist, databases and views; the GDS and SPEF files differ only in
 their dates. Release 1.0
 (commit de3ac7f, run r10) was handed over not signed off, with one pin over
 the slew limit. `make views` builds the following views under `build/views`
-and reads each back with the tool that uses it (record r11, eight readback
-steps passed). The integration notes (`doc/integration.rst`) say which view
+and reads each back with the tool that uses it (eight readback steps,
+passed for release 1.1 in record r11 and for release 2.0 in record r22). The integration notes (`doc/integration.rst`) say which view
 serves what.
 
 | View | Content |
