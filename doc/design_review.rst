@@ -482,4 +482,9 @@ started a cycle late, so its pixels left at 3·L + 41    (3cf7993); ``make flush
 The packet address counter wrapped past 0x3FF, so a     The counter holds once past 0xC
 packet at 0x3FF wrote WIDTH (1cf74c5, at the ports)     (3cf7993); bench run ``address`` fails on
                                                         1cf74c5 and passes, closed
+The flow's stages load SS and FF in one session, where  No change; the touch-up's hold margin of
+the input ports' delays at FF come out 7.5 ps later     8 ps covered it in r22 (+3.5 ps at
+than in an FF session: hold at ``scan_in[2]`` read      sign-off), open
++10.7 ps in the flow's timer, +3.2 ps with FF alone
+and +3.5 ps at sign-off (probe on r22)
 ======================================================  ==========================================

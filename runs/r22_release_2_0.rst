@@ -175,8 +175,14 @@ The worst setup paths are the sequencer's frame and advance enables into
 the search stream's pick registers, at sign-off's figure of +18.0 ps. The
 hold rows differ from sign-off's: the port path from ``scan_in[2]`` reads
 +10.7 ps here and +3.5 ps at sign-off, which times FF in a session of its
-own. The cause of the 7.2 ps was not looked into; sign-off's figure is the
-one judged.
+own. A probe after the run timed that path on the same database and SPEF
+with the flow's corner set-up: with FF alone loaded it read +3.2 ps and an
+input delay of 209.08 ps at FF; with SS and FF loaded, as in every back-end
+stage and this report, +10.7 ps and 216.58 ps. The port delays follow the
+mean register latency, and with both corners in one session the FF figure
+comes out 7.5 ps later, so the flow reads hold at the input ports at FF
+about 7.5 ps better than sign-off. The touch-up's hold margin of 8 ps
+covered it in r22 (+3.5 ps at sign-off); the flow was not changed for it.
 
 Views
 =====
@@ -198,4 +204,5 @@ Not checked
   sign-off's skew is the r22 figure above, one sample. The route widened the
   flow's spread by 4.7 ps, against 1.1 ps in r21, so the 56 ps target left
   4.9 ps at sign-off in this run and may leave less on another netlist.
-- Hold at FF is +3.5 ps, on a port path of the scan input.
+- Hold at FF is +3.5 ps, on a port path of the scan input, which the flow's
+  two-corner sessions read 7.5 ps better than sign-off (section Worst paths).

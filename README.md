@@ -68,7 +68,10 @@ Known gaps: release 2.0's register skew was measured on one build (r22);
 the touch-up's sizing aims at it on the flow's timer, whose spread read
 1.08 and 1.10 times sign-off's in runs r21 and r22, and the route widened
 that spread by 1.1 and 4.7 ps, so another netlist may land nearer the 60 ps.
-Hold at FF is +3.5 ps, on a port path of a scan input. The points that
+Hold at FF is +3.5 ps, on a port path of a scan input; the flow's stages
+load SS and FF in one session, where the input ports' delays at FF come out
+7.5 ps later than in sign-off's FF session, so the flow reads that hold
+7.5 ps better than sign-off (record r22). The points that
 `doc/integration.rst` lists as not checked (section 10) and the surviving
 mutants that `doc/verification.rst` lists (section 3) stay open.
 Sign-off's bench builds without Verilator's `--assert`, so the RTL's
