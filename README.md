@@ -8,15 +8,16 @@ an alias estimator. The block `tms` is one flat hardened level on the ASAP7
 kit without SLVT cells, clocked at 850 MHz, with twelve 2048x39 line RAMs and
 two 256x32 vector RAMs in an L-shaped outline.
 
-![Placed tms](doc/tms_layout.png)
+![Placed tms, release 2.0, run r22](runs/r22_layout.png)
 
-The picture shows the placement of run r11 with the standard cells by unit,
-the RAMs in their orientations, the pins by side and the empty notch. It is
-drawn from the final database by `flow/layout_picture.py`; run r12 gave the
-same final database.
+The picture shows the final placement of run r22 (release 2.0) with the
+standard cells by unit, the RAMs in their orientations, the pins by side and
+the empty notch. The finish stage draws it from the final database with
+`flow/layout_picture.py`. Release 1.1's picture, of run r11, is
+`doc/tms_layout.png`.
 
-**Status: release 2.0 is the released version.** Its design files and flow
-are those of commit 1df9638, and commit 4094713 adds its sign-off record and
+**Status: release 2.0 is the released version.** Its design files and the
+flow's stages are those of commit 1df9638, and commit 4094713 adds its sign-off record and
 empties `signoff/pending`. Run r22 (run r21's build up to the ECO, with the
 touch-up of 1df9638 and every later stage run by `make signoff
 NUM_THREADS=8` in a clean clone) gave SIGNOFF PASS at `tms` with 27 checks
@@ -152,12 +153,8 @@ packet at 0x3FF). The bench runs `resize` and `address` fail on release
 1.1's RTL and pass on release 2.0's (specification, sections 2.6
 and 3.4; interface specification, sections 2.2, 4 and 6).
 
-![Placed tms, release 2.0, run r22](runs/r22_layout.png)
-
-The picture is the final database of run r22, drawn by
-`flow/layout_picture.py` in the finish stage. The following table compares
-the two releases. Release 1.1's figures are those of run r12 and release
-2.0's those of run r22 (the touch-up of commit 1df9638 on the ECO database
+The following table compares the two releases. Release 1.1's figures are
+those of run r12 and release 2.0's those of run r22 (the touch-up of commit 1df9638 on the ECO database
 of run r20, which is r19's clean build of fd56c10 up to detailed route with
 the ECO of 5c7d00b), sign-off's unless the row names another source.
 
