@@ -88,7 +88,8 @@ survivors. With the row decode in a module of its own and ``SEARCH_X`` = 4
 it gave 100% and 99.5%, 27 of 30 and 15 of 20, at commit 2153734 before the
 ``edge_motion`` run (eleven runs) and again in the sign-off of run r15
 (commit 06f3812, twelve runs): the seven survivors below and one more in
-the row decode, also in the table.
+the row decode, also in the table. The sign-off of run r22 (release 2.0)
+gave the same figures and the same eight survivors.
 That one was made by hand in a copy of the RTL (bit 1 of the row index of
 compensation rows 2 and 3 forced to 1) and every run passed on it, as the
 table's reason predicts; a wider mutant made the same way (the clamped
